@@ -1,0 +1,374 @@
+Specification
+=============
+
+GROMWELL-DECONV is the 2x transposed-convolution engine of the NPU.
+A 6x6, stride-2 kernel is split into four 3x3 phase kernels, and each phase is computed as a Winograd F(2x2, 3x3) convolution on INT8 data.
+One transformed 4x4 input tile of one channel is broadcast every core cycle to four phase partitions (``deconv_phase``), each with ``LANES`` = 4 output-channel lanes.
+After C cycles every lane holds the 4x4 transform-domain sum of one tile, turns it into 2x2 outputs and requantizes them, and the scatter crossbar writes the four phases' outputs into the output banks in pixel-shuffle order.
+The port-level behaviour is given in the interface document; this document describes how the block produces it.
+
+The transforms follow the shift-and-add formulation of the reference paper (Instruction driven cross-layer CNN accelerator with Winograd transformation on FPGA, section 2.2 and section 5.2), and the line buffer uses its circular row allocation (section 5.4).
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Note
+   * - input pixel ``d``
+     - 8, signed
+     - 32 channels a beat
+   * - transformed input ``V = B^T d B``
+     - 10, signed
+     - range -512..508
+   * - transformed weight ``U = (2G) w (2G)^T``
+     - 12, signed
+     - loaded as data, range -1152..1152
+   * - product ``U * V``
+     - 22, signed
+     - 16 multipliers a lane
+   * - accumulator ``M``
+     - 28, signed
+     - one per element, 16 a lane; 22 bits plus 5 bits of growth for 32 channels, no saturation
+   * - output transform ``A^T M A``
+     - 32, signed
+     - equals 4 S
+   * - biased sum ``v = A^T M A + 4 b``
+     - 35, signed
+     - 
+   * - scaled sum ``v * s``
+     - 51, signed
+     - scale unsigned 16 bits
+   * - output
+     - 8, signed
+     - ``sat8((v s + 2^(n+1)) >>> (n+2))``, then optional ReLU
+
+The matrices are the usual ones for F(2x2, 3x3):
+
+.. math::
+
+   B^T = \begin{pmatrix} 1 & 0 & -1 & 0 \\ 0 & 1 & 1 & 0 \\ 0 & -1 & 1 & 0 \\ 0 & 1 & 0 & -1 \end{pmatrix}
+   \qquad
+   A^T = \begin{pmatrix} 1 & 1 & 1 & 0 \\ 0 & 1 & -1 & -1 \end{pmatrix}
+
+Because ``2G`` carries a factor of 2 on each side, ``A^T (U \odot V) A`` is four times the phase correlation.
+The bias is shifted left by two before it is added and the requantization shift is ``n+2``, which gives exactly the rounding of the interface document: ``floor((4X s + 2^(n+1)) / 2^(n+2)) = floor((X s + 2^(n-1)) / 2^n)`` for every integer ``X``, with the ``n = 0`` case giving ``X s``.
+
+Tiles, passes and bands
+-----------------------
+
+A stripe is 128 input pixels wide.
+Tile ``(b, t)`` covers input rows ``2b-1`` to ``2b+2`` and columns ``2t-1`` to ``2t+2``; pixels outside the stripe read as zero.
+A stripe has 64 tile columns, and band ``b`` holds the tiles of input rows ``2b`` and ``2b+1``, ``ceil(H/2)`` bands in all.
+Phase ``(p, q)`` output ``(i, j)`` of tile ``(b, t)`` is output pixel row ``4b + 2i + p`` and column ``4t + 2j + q``.
+
+For every tile the sequencer issues ``G = ceil(K/4)`` passes, one for each output-channel group ``g``.
+A pass broadcasts channels 0 to C-1 of the tile on consecutive cycles.
+The passes are ordered by band, then tile column, then group.
+Pass starts are at least four cycles apart, so for C below 4 the sequencer leaves gaps.
+In the last group, lanes with ``4g + l >= K`` are masked, and their results are zero.
+
+Band ``b`` may start when
+
+- input rows up to ``min(2b+2, H-1)`` have been written to the line buffer, and
+- its output bank set ``b mod 2`` is free, which holds for ``b < 2`` or once band ``b-2`` has been drained.
+
+Input row ``y`` may be written once every tile read of band ``floor((y-5)/2)`` has been issued, because that is the last band that reads row ``y-6``, which shares its slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+   * - input stream and line buffer
+     - ``line_buffer``
+     - top, hub A
+   * - input transform
+     - ``input_transform``
+     - top, hub A
+   * - broadcast
+     - ``tile_broadcast``
+     - top, hub A
+   * - layer sequencer
+     - ``layer_sequencer``
+     - top, hub A
+   * - register port
+     - ``csr_port``, ``reg_file``
+     - top, left channel
+   * - memory BIST
+     - ``mem_bist``
+     - top and partition
+   * - phase partition
+     - ``deconv_phase``, ``phase_lane``, ``output_transform``, ``requantize``
+     - partition
+   * - scatter crossbar
+     - ``pixel_scatter``
+     - top, hub B
+   * - output banks
+     - ``output_banks``
+     - top, hub B
+   * - output stream
+     - ``out_stream``
+     - top, hub B
+   * - wrappers
+     - ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+
+Line buffer
+   Twelve macros hold six rows of the stripe.
+   Input row ``y`` goes to slot ``r = y mod 6``.
+   Word ``w`` (channels ``8w`` to ``8w+7``) of pixel ``x`` of slot ``r`` is at address ``128 (r div 3) + x`` of macro ``4 (r mod 3) + w``, so one pixel beat writes four macros at once.
+   For each tile column the input transform needs two new pixel columns of four rows, ``ceil(C/8)`` words each: at most four reads of any macro, beside at most four writes from the input stream.
+   Input writes and tile reads share each macro's single port; an input beat waits (``in_ready`` low) when its macros are read in that cycle.
+
+Input transform
+   A window register holds the 4 x 4 pixels of the current tile in all 32 channels, with a staging register for the next two columns, filled while the current tile's passes run.
+   Each cycle one channel is selected, ``B^T d B`` is formed by additions and subtractions, and the 16 ten-bit elements are registered.
+
+Broadcast
+   Each cycle carries one compute tile or one weight write to the partitions through at most two register stages in the top, with the weight address two cycles ahead of its tile.
+
+Scatter and output banks
+   At each pass result the four partitions deliver 4 x 4 lanes x 4 outputs, 512 bits, which form eight 64-bit bank words.
+   A word holds two neighbouring output pixels of the same row in the four channels of the pass's group: channel ``4g + l`` of pixel ``x`` in bits ``[8l+7:8l]`` and of pixel ``x+1`` in bits ``[32+8l+7:32+8l]``.
+   Word ``(r, h)`` of tile column ``t`` and group ``g`` holds output row ``r`` of the band and pixels ``4t + 2h`` and ``4t + 2h + 1``.
+   With the pixel-pair index ``pp = 2t + h``, it is stored in bank ``8 (b mod 2) + ((2r + h + 2g) mod 8)`` at address ``4 (pp div 2) + g``.
+   The eight words of a pass then go to eight distinct banks, and the four words of an output beat (row ``r``, pair ``pp``, groups 0 to 3) come from four distinct banks.
+   The two band sets let one band be written while the previous one drains.
+   The path from a partition's result register to the bank write is at most four cycles.
+
+Output stream
+   Reads the four group words of each beat, puts group ``g`` word bits ``[31:0]`` at ``out_data[32g+31:32g]`` and bits ``[63:32]`` at ``out_data[128+32g+31:128+32g]``, and forces channels at and above K to zero, so that groups that no pass of this run wrote never reach the port.
+
+Partition interface
+-------------------
+
+Every input of ``deconv_phase`` is captured by a register right behind its pin, and every output is driven by a register.
+Cycle numbers below are at the partition's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - core clock; reset, active low, already synchronous to ``clk``
+   * - ``tile_valid``
+     - 1
+     - a compute tile or a weight write is on ``tile_data``
+   * - ``tile_kind``
+     - 1
+     - 0 compute tile, 1 weight write
+   * - ``tile_data``
+     - 160
+     - compute: element ``e`` of ``V`` in ``[10e+9:10e]``; weight write: word ``[63:0]``, address ``[71:64]``, macro ``m`` ``[73:72]``, lane ``l`` ``[75:74]``
+   * - ``tile_first``, ``tile_last``
+     - 1, 1
+     - first and last channel of a pass
+   * - ``tile_group``
+     - 2
+     - output-channel group of the pass
+   * - ``tile_mask``
+     - 4
+     - lanes that take part in the pass
+   * - ``wt_valid``, ``wt_addr``
+     - 1, 8
+     - weight read for the compute tile two cycles later, address ``g C + c``
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - 1, 5, 54
+     - parameter write: address ``k`` < 16 sets channel ``k`` to ``{shift[5:0], scale[15:0], bias[31:0]}``; address 16 sets ReLU from bit 0
+   * - ``res_valid``, ``res_data``
+     - 1, 128
+     - one pulse a pass; lane ``l`` output ``(i, j)`` in ``[32l + 8(2i+j) + 7 : 32l + 8(2i+j)]``
+   * - ``bist_start``
+     - 1
+     - one-cycle pulse that starts the partition's BIST
+   * - ``bist_done``, ``bist_fail``
+     - 1, 12
+     - BIST done, and one fail flag for macro ``3l + m``; both cleared by ``bist_start``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 1, 1, 8, 8
+     - scan access; the chains are stitched in the layout
+
+A weight write reaches the partition with ``tile_valid`` high for that partition only; the top writes the four words of a weight beat on four cycles.
+A compute tile has ``tile_valid`` high for all four partitions.
+``res_valid`` follows each pass's ``tile_last`` by a fixed latency, and results leave in pass order.
+The parameters of a pass are those of channel ``4 tile_group + l`` for lane ``l``.
+
+Lane
+   Each lane reads its 192-bit weight word from three macros at the address that ``wt_addr`` gave, multiplies the 16 elements, and accumulates.
+   On ``tile_first`` an accumulator loads the product, on other channels it adds it, and on ``tile_last`` the final sums move into the holding register, so the next pass can start in the next cycle.
+   The accumulate loop is a single 28-bit adder in one cycle.
+   The output transform and requantization of the held sums finish before the next pass's sums arrive, four cycles later at the earliest.
+
+Top-level connections
+---------------------
+
+The top, ``gromwell_deconv``, connects its units as below.
+All signals are in the core domain unless noted, and every name is the port name on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Function
+   * - ``core_rst_n``
+     - ``reset_sync``
+     - every core unit
+     - synchronized core reset, used as a synchronous reset
+   * - ``run_start``
+     - ``reg_file``
+     - sequencer, scatter, output stream
+     - one-cycle pulse when ``START`` is accepted
+   * - ``run_load_weights``, ``run_c_minus1[4:0]``, ``run_k_minus1[3:0]``, ``run_relu``, ``run_height[11:0]``
+     - ``reg_file``
+     - sequencer, scatter, output stream
+     - layer settings sampled at ``START``, stable until the next one
+   * - ``band_drained``
+     - ``out_stream``
+     - ``layer_sequencer``
+     - one-cycle pulse when the last beat of a band has been taken
+   * - ``run_out_done``
+     - ``out_stream``
+     - ``reg_file``
+     - one-cycle pulse when the last beat of the run has been taken
+   * - ``pass_active``
+     - ``tile_broadcast``
+     - ``reg_file``
+     - a compute tile is broadcast in this cycle, for ``PERF_ACTIVE``
+   * - ``lb_bist_*``
+     - top ``mem_bist``
+     - ``line_buffer``
+     - BIST port of the twelve line-buffer macros, and their read data back
+   * - ``ob_bist_*``
+     - top ``mem_bist``
+     - ``output_banks``
+     - BIST port of the sixteen output banks, and their read data back
+   * - ``bist_start``
+     - ``reg_file``
+     - top ``mem_bist`` and every partition
+     - one-cycle pulse when ``BIST_START`` is accepted
+
+The sequencer issues no pass before ``reg_file`` has written the 17 parameter words of the run to the partitions, which takes 17 cycles after ``run_start``.
+The scatter counts pass results itself, in the order band, tile column, group, so no pass description travels with the results.
+
+Memories
+--------
+
+All 76 macros are ``fakeram_256x64`` (256 words of 64 bits, one port, registered read, no write mask), each behind ``sram_256x64``.
+The wrapper selects between the functional port and the BIST port, and drives chip enable low in every cycle without an access.
+The kit's simulation model of the macro ORs the written data into the old word, so every simulation uses the project's own overwrite model, ``fakeram_256x64`` in ``tb/models``.
+Its Liberty view is typical only, so timing derates it by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Organization
+   * - line buffer
+     - 12
+     - see `Units`_
+   * - weights
+     - 3 per lane, 12 per partition
+     - address ``g C + c``, word ``m`` of the 192-bit lane word in macro ``m``
+   * - output banks
+     - 16
+     - two band sets of eight banks, see `Units`_
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 0.709 ns
+     - every unit but the register-port side of ``csr_port``
+   * - register port
+     - ``csr_clk``
+     - 4.0 ns
+     - register-port side of ``csr_port``, asynchronous to ``clk``
+   * - scan shift
+     - ``clk``, ``csr_clk``
+     - 10 ns
+     - both ports in mode ``shift``
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1).
+
+Each reset pin asserts asynchronously and releases through ``reset_sync`` in its own domain, which ``test_mode`` bypasses.
+Every other register has a synchronous reset, since no ASAP7 scan flop has an asynchronous one.
+Every clock gate is held open while its domain's synchronized reset is asserted, so that a register behind a gate that powers up closed is still reset.
+``in_ready``, ``out_valid`` and ``csr_ack`` are each the AND of a register and their domain's synchronized reset, so they fall as soon as the reset asserts.
+
+Register-port crossing
+   The register-port side registers ``csr_req`` and, for a new transfer, holds the address, write flag and data in registers and raises a forwarded request level.
+   The request crosses into ``clk`` through ``sync_2ff``; the held fields are a qualified crossing, stable from two ``csr_clk`` cycles before the request rises until after it falls.
+   The core side performs the access on the rising edge of the synchronized request, and raises a completion level that it holds while the request stays high.
+   The completion returns through ``sync_2ff`` into ``csr_clk`` and raises ``csr_ack``.
+   ``csr_ack`` then stays high until ``csr_req`` is low; the forwarded request falls, and the side accepts no new request until the synchronized completion has been low for four consecutive ``csr_clk`` cycles after that.
+   The wait covers a core reset that cleared the completion early: the core can still see the old request, perform it again and raise the completion, and that late completion must not acknowledge the next transfer.
+   During a register-port reset the forwarded request is held low.
+
+Scan and test
+   Every register except the synchronizer stages is a scan flop (``SDFHx1``, which has only QN, so chains invert).
+   Eight top-level chains run from ``scan_in[k]`` through a top segment and chain ``k`` of partitions P0, P1, P2 and P3 in turn to ``scan_out[k]``.
+   The register-port registers form the head of chain 7, behind a lockup latch.
+   Clock gates are ``ICGx1`` behind ``clock_gate``, with their test enable on ``scan_en``.
+   The RTL carries the scan ports and ties a partition's ``scan_out`` low; the layout stitches the chains.
+
+Memory BIST
+   One ``mem_bist`` engine per partition and one at the top run a March C- test (10 operations a word, backgrounds of all zeros and all ones) on every macro of their level in parallel, at the core clock.
+   A fail flag is set for a macro whose read data differs from the expected word in any read.
+
+Clock gating
+   Each partition has a root gate, open while a tile, weight write, parameter write, BIST or result is in flight, and one gate per lane, open while the lane takes part in a pass or holds a result.
+   In the top, registers with a common enable sit behind gates that synthesis infers.
+   With no input, no pass runs and every partition's root gate is closed, and no macro is enabled.
+
+Verification plan
+-----------------
+
+The reference model (``model/deconv_model.py``) computes each layer twice: the transposed convolution directly from the definition, and the phase and Winograd path bit-exactly as the hardware does, with requantization and ReLU.
+Its own tests hold the two equal on random layers, odd heights and stitched stripes.
+It writes the test cases in ``tests/cases``.
+
+The top-level testbench plays a case into the ports, checks every output beat against the model's, and counts every accepted beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - C = 32, K = 16, six rows, input always valid, output always ready; prints ``FIGURE pass_cycles_per_channel`` and gives the full-load activity
+   * - ``test=half``
+     - the same layer on a taller frame, input paced by data after the first band; prints the busy fraction
+   * - ``test=idle``
+     - configured and started, no input; no output, no macro access
+   * - ``test=stall``
+     - random input gaps and output backpressure
+   * - ``test=odd``
+     - K not a multiple of four, odd frame height, a small layer after K = 16
+   * - ``test=reset_core``
+     - core reset in mid-traffic, then an access in the first cycle after it ends
+   * - ``test=reset_csr``
+     - register-port reset with a write held across it, then an access in the first cycle after it ends
+   * - ``test=bist``
+     - memory BIST on every macro through the register port
