@@ -372,3 +372,84 @@ The top-level testbench plays a case into the ports, checks every output beat ag
      - register-port reset with a write held across it, then an access in the first cycle after it ends
    * - ``test=bist``
      - memory BIST on every macro through the register port
+
+Floorplan
+---------
+
+The outline is an L in a bounding box of 636 x 424 um (3:2), whose upper-right quarter (x from 318 um, y from 212 um) is left to the NPU's shared-buffer controller and is blocked for placement and routing on every layer.
+The other three quarters hold six places of 159 x 212 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Content
+   * - upper left, outer
+     - P0, placed R0, pins to the east
+   * - upper left, inner
+     - hub A: input stream pins on its east edge, line buffer, input transform, sequencer, broadcast root
+   * - lower left, outer
+     - P1, placed R0, pins to the east
+   * - lower left, inner
+     - P2, placed R0, pins to the east
+   * - lower right, inner
+     - hub B: output banks near the notch corner, scatter, output stream pins on its north edge
+   * - lower right, outer
+     - P3, placed MY, pins to the west
+   * - left edge channel
+     - register port and test access pins, register file, BIST controller, scan routing
+
+Channels between partitions and along the left edge are 12 um wide.
+Every transfer between hub A and hub B (the scatter from P0 and P1, the broadcast to P2 and P3, BIST and control, 600 to 800 wires) turns through the passage between P2's north-east corner and the notch corner.
+M6 and below are blocked over the partitions and M7 runs only north to south there, so the passage must carry them; with 138 um partitions and 12 um channels it is 18 um wide and 12 um high, and it is kept free of macros.
+
+A partition is about 138 x 200 um.
+Its twelve weight macros stand at the north and south edges in pairs that face each other across a pin channel, each lane next to its own three, and every signal pin is on the east edge, the tile and result pins in the middle.
+The standard-cell area is sized at 62% utilization of what remains after the macros and their 2 um keep-outs.
+
+Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry only power.
+A partition's grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins.
+The top's grid has M7, M8 and M9 straps, with M7 dropping onto the partitions' M6 pins and the macros' M4 rails, fed from bumps on a 50 um pitch in both directions with VDD and VSS alternating.
+
+Clock distribution
+------------------
+
+The core clock enters at the notch corner and reaches the four partition clock pins through a balanced trunk.
+Inside a partition the clock passes the root gate and then one gate per lane; the weight macros hang on the root-gated register tree.
+The register-port clock enters on the left edge and stays in the left channel.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - clock insertion, source to any register or macro
+     - 645 ps at SS with OCV
+     - trunk to a partition pin at most 230 ps and partition pin to register at most 340 ps, 570 ps nominal; the 5% late derate makes it 600 ps, leaving 45 ps
+   * - clock skew across the hierarchy
+     - 120 ps at SS with OCV
+     - the 5% derates on about 580 ps of unshared path take 56 ps, leaving 64 ps nominal: 34 ps inside a partition, 15 ps between partition pins and 15 ps for top registers
+   * - macro read to first register
+     - 240 ps plus wire
+     - no logic between a macro output and its register
+   * - accumulate loop
+     - one cycle
+     - a 28-bit adder with no carry-save feedback
+   * - partition result to bank write
+     - four cycles
+     - result register in the partition, two scatter stages in the top, bank write
+   * - static IR drop at 1.25 times full load
+     - 3% per rail
+     - 2.4% at full load, shared as 0.6% inside a partition and 1.8% from the bumps to the partition pins and top cells
+   * - SLVT share
+     - at most 28% of cells
+     - LVT base, RVT for leakage
+   * - standard-cell power
+     - idle at most 15%, half load at most 60% of full load
+     - root and lane gates, at least 95% of registers gated, no macro enabled in idle
+
+At an estimated 60 mW of cells and 30 mW of macros a partition runs near 3 W/mm2, so the bump mesh is sized at the floorplan and is the first risk to the drop.

@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reviewers who saw only the requirements and the plan.
+Each row gives the failing case, its severity, what was changed and the test or run that covers it.
+Rows R1 to R9 come from the first review and S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Half load made by switching the source on and off in alternate tile times never starves the engine, because a band needs only 256 beats in 8,192 cycles and the line buffer runs two rows ahead; half-load power would equal full load.
+     - high
+     - Half load is paced by data: after the first band the source offers the four beats of one tile column in every second tile time, on a frame tall enough to use up the head start. Clock gates close while the engine waits.
+     - bench run ``test=half`` prints its busy fraction from ``PERF_ACTIVE``; the power script refuses a half-load figure whose busy fraction lies outside 0.4 to 0.6
+   * - R2
+     - A partition whose root-gate enable register powers up at 0 never sees its synchronous reset, so ``res_valid`` can stay high from power-up and write garbage into the banks.
+     - high
+     - Every clock gate is held open while its domain's synchronized reset is asserted.
+     - gate-level simulation from random and all-ones starts; the four-state reset simulation
+   * - R3
+     - A register-port reset while a write is in flight dropped the late completion, so ``csr_ack`` never rose and the port hung.
+     - high
+     - The forwarded request is held low during the reset, a ``csr_req`` still high at release is a new request, and every register is idempotent.
+     - bench run ``test=reset_csr``
+   * - R4
+     - The first skew split left nothing for the 5% derates: about 56 ps of skew comes from OCV alone on 580 ps of unshared clock path.
+     - high
+     - Skew budget of 56 ps for OCV and 64 ps nominal (34 inside a partition, 15 between partition pins, 15 for top flops); insertion 570 ps nominal.
+     - flat timing script across the hierarchy on every routed layout
+   * - R5
+     - The passage between P2's north-east corner and the notch corner was 9 x 6 um in a 618 x 412 box, too narrow for the 600 to 800 wires between the hubs.
+     - medium
+     - Bounding box of about 636 x 424 um, passage at least 18 x 12 um kept free of macros.
+     - trial global route of the top with the passage's congestion map; floorplan check script
+   * - R6
+     - Three lanes cannot fill a 64-bit bank word, and a staging register would hold results for C cycles.
+     - medium
+     - ``LANES`` is 4 or 2; the bank word is 8/``LANES`` pixels by ``LANES`` channels; lanes above K are masked and written as zero.
+     - bench run ``test=odd`` (K = 5)
+   * - R7
+     - ``in_ready`` from a register with a synchronous reset stays high on the first edge of a reset, so the source counts a beat that the block discards.
+     - medium
+     - ``in_ready``, ``out_valid`` and ``csr_ack`` are each ANDed with their domain's synchronized reset.
+     - bench runs ``test=reset_core`` and ``test=reset_csr``, with the scoreboard counting every accepted beat
+   * - R8
+     - At C = 4 and K = 4 the output drain and the line-buffer port set the rate, not the passes.
+     - low
+     - Passes run back to back only when C and ``G C`` are at least 8; results stay correct below that.
+     - bench run ``test=odd`` (C = 4, K = 4)
+   * - R9
+     - The kit's simulation model of the macro ORs each write into the old word, which hides wrong results and fails March elements.
+     - low
+     - The project's own overwrite model is used by every simulation and named for sign-off.
+     - bench run ``test=bist``; a frame of more than six rows in ``test=half``
+   * - S1
+     - Zero padding at every stripe edge gives a four-pixel seam of wrong outputs when a wide frame is sent as 128-pixel stripes.
+     - high
+     - Stripes of a wider frame overlap by two input pixels, and the outermost output beat of every row at each seam is discarded by the user. The block keeps zero padding at every stripe edge.
+     - model test of stitched stripes against one wide frame; bench run ``test=stripes``
+   * - S2
+     - With K of 12 or less the output beats carry stale channels from an earlier layer in the groups that no pass writes.
+     - medium
+     - The output stream forces every channel at and above K to zero.
+     - bench run ``test=odd`` (K = 5 right after K = 16)
+   * - S3
+     - Nothing told the block whether an input beat is a weight or a pixel, so a second stripe could overwrite the weights or wait for rows that never come.
+     - high
+     - ``CTRL.START`` begins a run and ``CTRL.LOAD_WEIGHTS`` says whether the first ``12 G C`` beats are weights; the beat order and count are defined, and the layer registers are sampled at ``START``.
+     - bench run ``test=stripes`` (second stripe keeps the weights)
+   * - S4
+     - The bias was added at four times the convolution scale, so an ordinary INT32 bias counted for a quarter.
+     - medium
+     - The bias register is in accumulator units and the block shifts it left by two before the addition; the shift register is also in ordinary units.
+     - model test of the bias example (true sum 100, bias 40, unit scale gives 140); every bench run compares against the direct model
+   * - S5
+     - A short core reset during a register access cleared the completion while the old request was still visible to the core, which then performed it again; that late completion acknowledged the next transfer with the old data.
+     - medium
+     - After ``csr_req`` falls, the register-port side accepts no new request until the synchronized completion has stayed low for four ``csr_clk`` cycles.
+     - bench run ``test=reset_core`` (core reset during an access, then a read of another register)
+   * - S6
+     - The number of output rows was undefined for an odd frame height, so a user expecting 2H rows stopped 256 beats early and the run never finished.
+     - medium
+     - An odd height ends with a band of two output rows (256 beats) with ``out_last`` on its final beat, and no input row is awaited beyond the frame.
+     - bench run ``test=odd``; model tests at odd heights
