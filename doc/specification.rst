@@ -206,9 +206,12 @@ The parameters of a pass are those of channel ``4 tile_group + l`` for lane ``l`
 
 Lane
    Each lane reads its 192-bit weight word from three macros at the address that ``wt_addr`` gave, multiplies the 16 elements, and accumulates.
-   On ``tile_first`` an accumulator loads the product, on other channels it adds it, and on ``tile_last`` the final sums move into the holding register, so the next pass can start in the next cycle.
+   On ``tile_first`` an accumulator loads the product and on other channels it adds it.
+   In the cycle after the last channel the output transform reads the accumulators and loads its 2x2 results into the holding register, before the first product of the next pass overwrites them, so the next pass starts in the next cycle with no gap.
+   Holding the four transformed results instead of the 16 sums saves 1,280 registers a partition.
    The accumulate loop is a single 28-bit adder in one cycle.
-   The output transform and requantization of the held sums finish before the next pass's sums arrive, four cycles later at the earliest.
+   One requantizer per lane takes the four held results one per cycle, in five pipeline stages, so a lane is free again four cycles after a pass ends.
+   ``res_valid`` follows ``tile_last`` at the pins by 15 cycles.
 
 Top-level connections
 ---------------------
