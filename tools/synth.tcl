@@ -1,0 +1,55 @@
+set options [dict create -blackbox {} -lib {}]
+foreach {key value} $argv {
+    if {$key in {-blackbox -lib}} {
+        dict lappend options $key $value
+    } else {
+        dict set options $key $value
+    }
+}
+foreach key {-top -files -sdc -out} {
+    if {![dict exists $options $key]} {
+        error "usage: synth.tcl -top NAME -files LIST -sdc FILE -out NETLIST \[-blackbox MODULE\].. \[-lib FILE\].."
+    }
+}
+set top [dict get $options -top]
+set out [dict get $options -out]
+set out_dir [file dirname $out]
+
+set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
+
+# libraries: the slow corner from LIB_FILES, base Vt first, and views of hardened blocks
+read_liberty {*}$env(LIB_FILES) {*}[dict get $options -lib]
+set_dont_use $env(DONT_USE)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# sources
+set files {}
+set list [open [dict get $options -files]]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend files $line }
+}
+close $list
+foreach module [dict get $options -blackbox] {
+    read_rtl -blackbox $module
+}
+read_rtl -top $top {*}$files
+
+# Registers stay as written so that the sign-off RTL check and scan can name them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+
+# SLVT counts as 30% larger than its LVT twin, which keeps it near a tenth of the cells
+# and leaves the rest of the 28% to repair in layout.
+set_layout_estimate -figures {leak_price 0.3}
+
+synthesize -effort medium -stages $out_dir/stages
+
+report_results
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+write_netlist -flat $out
