@@ -1,0 +1,267 @@
+module reg_file (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        reg_access,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  input  logic        pass_active,
+  input  logic        run_out_done,
+  input  logic [4:0]  bist_done,
+  input  logic [75:0] bist_fail,
+  output logic        run_start,
+  output logic        run_load_weights,
+  output logic [4:0]  run_c_minus1,
+  output logic [3:0]  run_k_minus1,
+  output logic        run_relu,
+  output logic [11:0] run_height,
+  output logic        cfg_valid,
+  output logic [4:0]  cfg_addr,
+  output logic [53:0] cfg_data,
+  output logic        bist_start
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4744_0001;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_LAYER = 12'h003;
+  localparam logic [11:0] ADDR_HEIGHT = 12'h004;
+  localparam logic [11:0] ADDR_BIST_FAIL0 = 12'h008;
+  localparam logic [11:0] ADDR_BIST_FAIL1 = 12'h009;
+  localparam logic [11:0] ADDR_BIST_FAIL2 = 12'h00A;
+  localparam logic [11:0] ADDR_PERF_RUN = 12'h010;
+  localparam logic [11:0] ADDR_PERF_ACTIVE = 12'h011;
+  localparam logic [7:0] PAGE_BIAS = 8'h04;
+  localparam logic [7:0] PAGE_QUANT = 8'h06;
+
+  logic [4:0]  layer_c_minus1;
+  logic [3:0]  layer_k_minus1;
+  logic        layer_relu;
+  logic [11:0] height;
+  logic [31:0] bias [16];
+  logic [15:0] scale [16];
+  logic [5:0]  shift [16];
+
+  logic        busy;
+  logic        done;
+  logic        bist_busy;
+  logic        bist_finished;
+  logic [4:0]  bist_armed;
+  logic [75:0] fail_map;
+  logic [31:0] perf_run;
+  logic [31:0] perf_active;
+  logic        pass_active_q;
+
+  logic        cfg_running;
+  logic [4:0]  cfg_index;
+
+  logic        write_access;
+  logic        ctrl_write;
+  logic        accept_start;
+  logic        accept_bist;
+  logic        bist_complete;
+
+  // access decode
+
+  assign write_access = reg_access & reg_write;
+  assign ctrl_write = write_access && reg_addr == ADDR_CTRL;
+  assign accept_start = ctrl_write & reg_wdata[0] & ~busy & ~bist_busy;
+  assign accept_bist = ctrl_write & ~reg_wdata[0] & reg_wdata[2] & ~busy & ~bist_busy;
+
+  // layer registers
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      layer_c_minus1 <= '0;
+      layer_k_minus1 <= '0;
+      layer_relu <= 1'b0;
+    end else if (write_access && reg_addr == ADDR_LAYER) begin
+      layer_c_minus1 <= reg_wdata[4:0];
+      layer_k_minus1 <= reg_wdata[11:8];
+      layer_relu <= reg_wdata[16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      height <= '0;
+    else if (write_access && reg_addr == ADDR_HEIGHT)
+      height <= reg_wdata[11:0];
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_channel
+    always_ff @(posedge clk) begin
+      if (!core_rst_n)
+        bias[k] <= '0;
+      else if (write_access && reg_addr == {PAGE_BIAS, 4'(k)})
+        bias[k] <= reg_wdata;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        scale[k] <= '0;
+        shift[k] <= '0;
+      end else if (write_access && reg_addr == {PAGE_QUANT, 4'(k)}) begin
+        scale[k] <= reg_wdata[15:0];
+        shift[k] <= reg_wdata[21:16];
+      end
+    end
+  end
+
+  // run control
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else if (accept_start) begin
+      busy <= 1'b1;
+      done <= 1'b0;
+    end else if (run_out_done) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      run_start <= 1'b0;
+    else
+      run_start <= accept_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      run_load_weights <= 1'b0;
+      run_c_minus1 <= '0;
+      run_k_minus1 <= '0;
+      run_relu <= 1'b0;
+      run_height <= 12'd1;
+    end else if (accept_start) begin
+      run_load_weights <= reg_wdata[1];
+      run_c_minus1 <= layer_c_minus1;
+      run_k_minus1 <= layer_k_minus1;
+      run_relu <= layer_relu;
+      run_height <= (height == '0) ? 12'd1 : height;
+    end
+  end
+
+  // parameter words, one a cycle after run_start
+  // BIAS and QUANT are read live instead of copied at START, which is the same
+  // because the next register access reaches the core long after the 17 words
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cfg_running <= 1'b0;
+      cfg_index <= '0;
+    end else if (accept_start) begin
+      cfg_running <= 1'b1;
+      cfg_index <= '0;
+    end else if (cfg_running) begin
+      cfg_running <= (cfg_index != 5'd16);
+      cfg_index <= cfg_index + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      cfg_valid <= 1'b0;
+    else
+      cfg_valid <= cfg_running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_running) begin
+      cfg_addr <= cfg_index;
+      if (cfg_index[4])
+        cfg_data <= {53'd0, run_relu};
+      else
+        cfg_data <= {shift[cfg_index[3:0]], scale[cfg_index[3:0]], bias[cfg_index[3:0]]};
+    end
+  end
+
+  // memory BIST
+  // an engine counts as finished only after its done flag was seen low once,
+  // because a flag from the previous test stays high until bist_start reaches it
+  assign bist_complete = bist_busy && (bist_armed & bist_done) == 5'h1F;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      bist_start <= 1'b0;
+    else
+      bist_start <= accept_bist;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_busy <= 1'b0;
+      bist_finished <= 1'b0;
+      bist_armed <= '0;
+      fail_map <= '0;
+    end else if (accept_bist) begin
+      bist_busy <= 1'b1;
+      bist_finished <= 1'b0;
+      bist_armed <= '0;
+      fail_map <= '0;
+    end else if (bist_complete) begin
+      bist_busy <= 1'b0;
+      bist_finished <= 1'b1;
+      fail_map <= bist_fail;
+    end else if (bist_busy) begin
+      bist_armed <= bist_armed | ~bist_done;
+    end
+  end
+
+  // performance counters
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      pass_active_q <= 1'b0;
+    else
+      pass_active_q <= pass_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      perf_run <= '0;
+    else if (accept_start)
+      perf_run <= '0;
+    else if (busy)
+      perf_run <= perf_run + 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      perf_active <= '0;
+    else if (accept_start)
+      perf_active <= '0;
+    else if (pass_active_q)
+      perf_active <= perf_active + 32'd1;
+  end
+
+  // read data
+
+  always_comb begin
+    reg_rdata = '0;
+    case (reg_addr)
+      ADDR_ID: reg_rdata = BLOCK_ID;
+      ADDR_STATUS: reg_rdata = {27'd0, |fail_map, bist_finished, bist_busy, done, busy};
+      ADDR_LAYER: reg_rdata = {15'd0, layer_relu, 4'd0, layer_k_minus1, 3'd0, layer_c_minus1};
+      ADDR_HEIGHT: reg_rdata = {20'd0, height};
+      ADDR_BIST_FAIL0: reg_rdata = fail_map[31:0];
+      ADDR_BIST_FAIL1: reg_rdata = fail_map[63:32];
+      ADDR_BIST_FAIL2: reg_rdata = {20'd0, fail_map[75:64]};
+      ADDR_PERF_RUN: reg_rdata = perf_run;
+      ADDR_PERF_ACTIVE: reg_rdata = perf_active;
+      default: begin
+        if (reg_addr[11:4] == PAGE_BIAS)
+          reg_rdata = bias[reg_addr[3:0]];
+        else if (reg_addr[11:4] == PAGE_QUANT)
+          reg_rdata = {10'd0, shift[reg_addr[3:0]], scale[reg_addr[3:0]]};
+      end
+    endcase
+  end
+
+endmodule
