@@ -52,7 +52,7 @@ Rows R1 to R9 come from the first review and S1 to S6 from the second.
    * - R8
      - At C = 4 and K = 4 the output drain and the line-buffer port set the rate, not the passes.
      - low
-     - Passes run back to back only when C and ``G C`` are at least 8; results stay correct below that.
+     - Passes run back to back only when C is at least 8 and ``G C`` at least 9, since below that the 512-beat drain of the previous band sets the rate; results stay correct.
      - bench run ``test=odd`` (C = 4, K = 4)
    * - R9
      - The kit's simulation model of the macro ORs each write into the old word, which hides wrong results and fails March elements.
@@ -78,7 +78,7 @@ Rows R1 to R9 come from the first review and S1 to S6 from the second.
      - The bias was added at four times the convolution scale, so an ordinary INT32 bias counted for a quarter.
      - medium
      - The bias register is in accumulator units and the block shifts it left by two before the addition; the shift register is also in ordinary units.
-     - model test of the bias example (true sum 100, bias 40, unit scale gives 140); every bench run compares against the direct model
+     - model test of the bias example (true sum 100, bias 40, unit scale and shift 0 give 140 before saturation); every bench run compares against the direct model
    * - S5
      - A short core reset during a register access cleared the completion while the old request was still visible to the core, which then performed it again; that late completion acknowledged the next transfer with the old data.
      - medium

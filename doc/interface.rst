@@ -221,7 +221,8 @@ Stripes of a wider frame
 
 Throughput
    Each pass of C cycles retires a 4x4 output tile in four output channels, so a tile position takes ``G * C`` cycles.
-   Passes run back to back when C is at least 8 and ``G * C`` is at least 8, with input always valid and output always ready.
+   Passes run back to back when C is at least 8 and ``G * C`` is at least 9, with input always valid and output always ready.
+   Below that, a band computes faster than the 512 beats of the band before it drain, and the drain sets the rate; results stay correct.
    At C = 32 and K = 16 the figure ``pass_cycles_per_channel`` is at most 1.0.
 
 Register port
@@ -236,7 +237,7 @@ A transfer is a four-phase handshake in ``csr_clk``:
 
 ``csr_ack`` is never high before ``csr_req`` of the same transfer has been seen high, and once high stays high until ``csr_req`` is seen low.
 A transfer takes about eight ``csr_clk`` cycles.
-An address that holds no register reads as 0 and ignores writes.
+An address that holds no register reads as 0 and ignores writes, and bits outside a register's fields read as 0.
 
 Registers
 ---------

@@ -23,7 +23,7 @@ Arithmetic
      - 32 channels a beat
    * - transformed input ``V = B^T d B``
      - 10, signed
-     - range -512..508
+     - range -512..510
    * - transformed weight ``U = (2G) w (2G)^T``
      - 12, signed
      - loaded as data, range -1152..1152
