@@ -62,6 +62,7 @@
    "+test=half",
    "+test=idle",
    "+test=stall +seed=1",
+   "+test=stall +seed=2",
    "+test=odd",
    "+test=stripes",
    "+test=reset_core",
