@@ -1,0 +1,80 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name clk -period 709 [get_ports clk]
+
+# register port clock
+create_clock -name csr_clk -period 4000 [get_ports csr_clk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan shift is off in the functional mode, which turns every scan mux to its data input.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in the functional mode, so both resets pass their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival csr_clk]
+
+# input stream
+set_input_delay {*}$core -max 285 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$core -max 285 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# output stream
+set_input_delay {*}$core -max 285 [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+set_output_delay {*}$core -max 285 [get_ports {out_valid out_data[*] out_last}]
+set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_last}]
+
+# test access
+set_input_delay {*}$core -max 285 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 285 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+
+# register port
+set_input_delay {*}$register_port -max 2000 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$register_port -min 0 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_output_delay {*}$register_port -max 2000 [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay {*}$register_port -min 0 [get_ports {csr_ack csr_rdata[*]}]
+
+# resets
+# The core reset asserts asynchronously and is released by its synchronizer, so its
+# delay to the synchronizer is bounded to one core period.
+set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
+# no hold check on the asynchronous core reset
+set_false_path -hold -from [get_ports rst_n]
+# The register-port reset asserts asynchronously and is released by its synchronizer,
+# so its delay is bounded to one register-port period.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports csr_rst_n]
+# no hold check on the asynchronous register-port reset
+set_false_path -hold -from [get_ports csr_rst_n]
+
+# clock crossings
+# The forwarded request enters the core through a two-flop synchronizer, and the held
+# address, write flag and data are stable for two register-port cycles before it rises,
+# so these paths need only a bound on their delay, one core period.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+# no hold check on that asynchronous crossing
+set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+# The completion returns through a two-flop synchronizer, and the read word is held in
+# the core until it has been seen, so these paths are bounded to one core period too.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
+# no hold check on the returning crossing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
