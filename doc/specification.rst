@@ -331,8 +331,10 @@ Register-port crossing
 
 Scan and test
    Every register except the synchronizer stages is a scan flop (``SDFHx1``, which has only QN, so chains invert).
-   Eight top-level chains run from ``scan_in[k]`` through a top segment and chain ``k`` of partitions P0, P1, P2 and P3 in turn to ``scan_out[k]``.
-   The register-port registers form the head of chain 7, behind a lockup latch.
+   Eight top-level chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn to ``scan_out[k]``.
+   Each top chain starts on the top register nearest its ``scan_in`` pin, passes a top register next to each partition's ``scan_in`` pin and ends on the top register nearest its ``scan_out`` pin.
+   The hops between partitions are then short, which keeps the shift paths inside the port budgets; a direct hop from P1 to P2 runs round P2 and missed its budget by 202 ps.
+   The register-port registers form the head of chain 7, behind a lockup latch on ``csr_clk``.
    Clock gates are ``ICGx1`` behind ``clock_gate``, with their test enable on ``scan_en``.
    The RTL carries the scan ports and ties a partition's ``scan_out`` low; the layout stitches the chains.
 
@@ -376,11 +378,19 @@ The top-level testbench plays a case into the ports, checks every output beat ag
    * - ``test=bist``
      - memory BIST on every macro through the register port
 
+Size and lane count
+-------------------
+
+``LANES`` was set after the first synthesis of the full RTL at four lanes, at the slow corner with LVT cells.
+The partition gave 62,936 cells (8,070 registers) and the top, with the partitions as black boxes, 50,911 cells (14,449 registers).
+The lanes hold nearly all of a partition's logic, so two lanes would give about half, near 33,000 cells, against the 72,000 of the plan; four lanes come nearest and are kept.
+The top is larger than the 30,000 of the plan because the input transform holds a window of 4 x 4 pixels in 32 channels and its staging columns, about 6,100 registers, and no logic was added or cut to change either figure.
+
 Floorplan
 ---------
 
-The outline is an L in a bounding box of 636 x 424 um (3:2), whose upper-right quarter (x from 318 um, y from 212 um) is left to the NPU's shared-buffer controller and is blocked for placement and routing on every layer.
-The other three quarters hold six places of 159 x 212 um.
+The outline is an L in a bounding box of about 614 x 409 um (3:2), whose upper-right quarter is left to the NPU's shared-buffer controller. The die is the L-shaped polygon itself, so rows, straps and wires stay out of that quarter.
+The other three quarters hold six places of a quarter width and half height.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +416,14 @@ Channels between partitions and along the left edge are 12 um wide.
 Every transfer between hub A and hub B (the scatter from P0 and P1, the broadcast to P2 and P3, BIST and control, 600 to 800 wires) turns through the passage between P2's north-east corner and the notch corner.
 M6 and below are blocked over the partitions and M7 runs only north to south there, so the passage must carry them; with 138 um partitions and 12 um channels it is 18 um wide and 12 um high, and it is kept free of macros.
 
-A partition is about 138 x 200 um.
+Pins are placed in this order.
+``clk`` and ``rst_n`` stand 2 and 4 um above the notch corner on the inner vertical edge, and ``in_valid``, ``in_ready`` and ``in_data[0]`` to ``in_data[255]`` climb that edge northward on M6.
+``out_valid``, ``out_ready``, ``out_last`` and ``out_data[0]`` to ``out_data[255]`` run east along the inner horizontal edge from the corner on M5.
+On the left edge, from the top down beside P0, stand the register port (``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``), and then around the P0 to P1 channel the test access (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``), all on M4.
+
+A partition is about 132 x 192 um.
+Its width is set by three pairs of weight macros with an 8 um pin channel between the two macros of a pair.
+Four partition widths, two 12 um channels and the 18 um passage on each half set the width of the top's box, and 3:2 then fixes the partition height; at that height the standard cells fill 60% of the free area, within two points of the 62% starting figure.
 Its twelve weight macros stand at the north and south edges in pairs that face each other across a pin channel, each lane next to its own three, and every signal pin is on the east edge, the tile and result pins in the middle.
 The standard-cell area is sized at 62% utilization of what remains after the macros and their 2 um keep-outs.
 
