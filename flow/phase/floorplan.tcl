@@ -3,7 +3,9 @@ source [file dirname [info script]]/../common/load.tcl
 # settings
 set utilization 0.62
 set keepout 2.0
-set pin_channel 10.0
+set pin_channel 8.0
+set top_channel 12.0
+set top_passage 18.0
 set scan_flop SDFHx1_ASAP7_75t_L
 set plain_flop DFFHQNx1_ASAP7_75t_L
 
@@ -57,10 +59,20 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 set die_width [expr {3 * $pair_width + 2 * 2 * $keepout}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set row_blocked [expr {($macro_height + $keepout) * ($die_width - 3 * ($pin_channel - 2 * $keepout))}]
-set free_area [expr {$cell_area / $utilization}]
-set die_height [expr {($free_area + 2 * $row_blocked) / $die_width}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "floorplan: cells %.0f um2, die %.2f x %.2f um" $cell_area $die_width $die_height]
+
+# The top's outline is a 3:2 box. Across it stand four partitions, and on each half the
+# left or middle channel, the channel between P1 and P2 and the passage at the notch;
+# down it stand two partitions and two channels. The pin channel between facing macros
+# is chosen so that the height this gives holds the cells at the planned utilization.
+set top_width [expr {4 * $die_width + 2 * (2 * $top_channel + $top_passage)}]
+set die_height [expr {$top_width / 3.0 - $top_channel}]
+set die_height [expr {floor($die_height / (2 * $row_height)) * 2 * $row_height}]
+set free_area [expr {$die_width * $die_height - 2 * $row_blocked}]
+puts [format "floorplan: cells %.0f um2, die %.2f x %.2f um, utilization %.1f%% of %.0f um2 free" \
+    $cell_area $die_width $die_height [expr {100 * $cell_area / $free_area}] $free_area]
+if {abs($cell_area / $free_area - $utilization) > 0.02} {
+    error "floorplan: utilization is more than two points from [expr {100 * $utilization}]%"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $::env(SITE)
