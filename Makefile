@@ -33,7 +33,8 @@ PHASE = deconv_phase
 PHASE_DIR = $(BUILD)/phase
 PHASE_SYNTH_DIR = $(PHASE_DIR)/synth
 PHASE_NETLIST = $(PHASE_SYNTH_DIR)/$(PHASE).v
-PHASE_RTL ?= $(sort $(wildcard rtl/*.sv))
+# the partition's own sources, so that a change in the top's leaves its netlist alone
+PHASE_RTL ?= $(shell $(PYTHON) -c "import json; print(*json.load(open('designs/$(PHASE).json'))['files'])")
 PHASE_SDC = constraints/$(PHASE).func.sdc
 PHASE_SHIFT_SDC = constraints/$(PHASE).shift.sdc
 PHASE_ABSTRACT_DIR = $(PHASE_DIR)/abstract
@@ -151,6 +152,9 @@ else
 top:
 	@echo "flow/top.mk is missing"; false
 endif
+
+include scripts/checks.mk
+include ci.mk
 
 # checks for CI; other fragments add their own to TEST_TARGETS
 TEST_TARGETS += test-phase

@@ -1,0 +1,26 @@
+# continuous integration, run by .ci/run as 'make ci'
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT = $(BUILD)/signoff
+CI_SIGNOFF_CORES ?= 4
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+
+ci: ci-model ci-function ci-flow ci-early test
+
+ci-model:
+	$(PYTHON) -m pytest -q tests
+
+# testbench and design rules at both levels, each in its own folder
+ci-function:
+	$(SIGNOFF) run signoff/$(PHASE).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-$(PHASE)-function -j $(CI_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-$(TOP)-function -j $(CI_SIGNOFF_CORES)
+
+# both levels at full size, side by side
+ci-flow:
+	$(MAKE) -j 2 phase top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/$(PHASE).toml --early $(PHASE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(PHASE)-early -j $(CI_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(TOP)-early -j $(CI_SIGNOFF_CORES)
