@@ -305,8 +305,12 @@ module layer_sequencer (
     for (int i = 0; i < 4; i++) begin
       if ((i == 3) == job_step) begin
         cmd_stage[i] = job_rows[0][i] & (job_count != 2'd0);
-        cmd_en[step_group[i]] = cmd_stage[i];
-        cmd_addr[step_group[i]*8 +: 8] = {step_slot[i] > 3'd2, job_x[0]};
+        for (int g = 0; g < 3; g++) begin
+          if (step_group[i] == 2'(g)) begin
+            cmd_en[g] = cmd_stage[i];
+            cmd_addr[g*8 +: 8] = {step_slot[i] > 3'd2, job_x[0]};
+          end
+        end
       end
     end
     cmd_final = job_step & (job_count == 2'd1);
