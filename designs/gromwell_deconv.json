@@ -67,7 +67,8 @@
    "+test=stripes",
    "+test=reset_core",
    "+test=reset_csr",
-   "+test=bist"
+   "+test=bist",
+   "+test=slow_core +core_period_ns=10"
   ]
  },
  "spec": "doc/specification.rst",

@@ -96,6 +96,7 @@ module gromwell_tb;
   initial begin
     real high;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    void'($value$plusargs("core_period_ns=%f", period_ns));
     high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high) clk = 1'b1;
@@ -154,6 +155,7 @@ module gromwell_tb;
   int case_height;
   bit case_load_weights;
   int case_in_count;
+  int case_run_count;
   int case_out_count;
   string case_name = "";
 
@@ -165,12 +167,17 @@ module gromwell_tb;
     case_height = int'(setup[2]);
     case_load_weights = setup[3][0];
     case_in_count = int'(setup[4]);
+    case_run_count = case_in_count;
     case_out_count = int'(setup[5]);
     if (case_in_count > MAX_IN || case_out_count > MAX_OUT) fail({"case too large: ", name});
   endtask
 
-  task automatic load_beats(input string name);
+  task automatic load_input(input string name);
     $readmemh({"tests/cases/", name, "/input.hex"}, in_beats);
+  endtask
+
+  task automatic load_beats(input string name);
+    load_input(name);
     $readmemh({"tests/cases/", name, "/output.hex"}, out_beats);
   endtask
 
@@ -189,6 +196,7 @@ module gromwell_tb;
   int source_gap_percent = 0;
   bit source_junk_after_end = 1'b1;
   int in_total = 0;
+  int in_limit = 0;
   int in_accepted = 0;
   bit in_taken = 1'b0;
   bit pace_on = 1'b0;
@@ -221,7 +229,7 @@ module gromwell_tb;
       in_valid = 1'b0;
     end else if (in_valid && !in_taken) begin
       in_valid = 1'b1;
-    end else if (in_accepted < in_total) begin
+    end else if (in_accepted < in_total && in_accepted < in_limit) begin
       case (source_mode)
         FLOW_RANDOM: offer = (next_random(source_state) % 100) >= source_gap_percent;
         FLOW_PACED: offer = !pace_on || pace_credits > 0;
@@ -230,7 +238,7 @@ module gromwell_tb;
       in_valid = offer;
       in_data = in_beats[in_accepted];
     end else begin
-      in_valid = source_junk_after_end;
+      in_valid = source_junk_after_end && in_accepted >= in_total;
       in_data = junk_beat;
     end
   end
@@ -464,6 +472,15 @@ module gromwell_tb;
     csr_expect(ADDR_HEIGHT, setup[7], "height read back");
   endtask
 
+  task automatic program_channels();
+    csr_write_word(ADDR_LAYER, setup[6]);
+    csr_write_word(ADDR_HEIGHT, setup[7]);
+    for (int k = 0; k < case_out_channels; k++) begin
+      csr_write_word(ADDR_BIAS + 12'(k), setup[8 + k]);
+      csr_write_word(ADDR_QUANT + 12'(k), setup[24 + k]);
+    end
+  endtask
+
   task automatic arm_streams(input bit feed);
     source_enable = 1'b0;
     @(negedge clk);
@@ -473,7 +490,8 @@ module gromwell_tb;
     run_groups = (case_out_channels + 3) / 4;
     run_bands = (case_height + 1) / 2;
     in_accepted = 0;
-    in_total = case_in_count;
+    in_total = case_run_count;
+    in_limit = case_in_count;
     out_received = 0;
     out_total = case_out_count;
     pace_on = 1'b0;
@@ -679,10 +697,57 @@ module gromwell_tb;
     #0.1 rst_n = 1'b1;
   endtask
 
-  task automatic test_reset_core();
+  // the case holds the first beats of a weight load, and a core reset ends the run once they
+  // are written, so the weights that stay stored are those of every beat taken
+  task automatic cut_weight_load(input string name);
+    load_setup(name);
+    load_input(name);
+    case_run_count = (case_out_channels + 3) / 4 * case_in_channels * 12 + BEATS_PER_ROW * case_height;
+    csr_write_word(ADDR_LAYER, setup[6]);
+    csr_write_word(ADDR_HEIGHT, setup[7]);
+    start_run();
+    wait (in_accepted >= case_in_count);
+    wait_cycles(40);
+    if (in_accepted != case_in_count) fail($sformatf("%s: %0d weight beats taken before the cut", name, in_accepted));
+    @(negedge clk);
+    core_reset_pulse(4);
+    wait_cycles(3);
+  endtask
+
+  task automatic reset_during_access(input int delay, input int hold_cycles, input bit write_access);
     logic [31:0] data;
     logic [31:0] value;
     int stage_at_reset;
+    value = 32'h5A00_0000 | 32'(delay);
+    fork
+      if (write_access) csr_write_word(ADDR_BIAS + 12'd3, value);
+      else csr_read_word(ADDR_ID, data);
+      begin
+        wait (csr_req === 1'b1);
+        wait_cycles(delay);
+        #0.31;
+        stage_at_reset = csr_ack ? 1 : csr_req ? 0 : 2;
+        core_reset_pulse(hold_cycles);
+      end
+    join
+
+    // a write not yet acknowledged is performed after the reset, a completed one is reset
+    $display("core reset %0d cycles into a %s: %s", delay, write_access ? "write" : "read",
+             stage_at_reset == 0 ? "before csr_ack" : stage_at_reset == 1 ? "with csr_ack high" : "after the transfer");
+    if (write_access) begin
+      csr_read_word(ADDR_BIAS + 12'd3, data);
+      if (stage_at_reset == 0 ? data !== value : stage_at_reset == 2 ? data !== '0 : data !== value && data !== '0)
+        fail($sformatf("write interrupted by a core reset %0d cycles in: BIAS[3] reads 0x%08h", delay, data));
+    end else if (data !== ID_VALUE) begin
+      fail($sformatf("read of ID interrupted by a core reset %0d cycles in returned 0x%08h", delay, data));
+    end
+    csr_expect(ADDR_LAYER, '0, "read after a core reset during an access");
+    csr_write_word(ADDR_QUANT + 12'd2, (value ^ 32'h00FF_00FF) & 32'h003F_FFFF);
+    csr_expect(ADDR_QUANT + 12'd2, (value ^ 32'h00FF_00FF) & 32'h003F_FFFF, "access after a core reset during an access");
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
     int iteration;
     bit write_access;
     watchdog_cycles = 120000;
@@ -720,33 +785,13 @@ module gromwell_tb;
     for (int delay = 0; delay < 132; delay += (delay >= 36 && delay < 84) ? 2 : 6) begin
       write_access = iteration % 2 == 0;
       iteration++;
-      value = 32'h5A00_0000 | 32'(delay);
-      fork
-        if (write_access) csr_write_word(ADDR_BIAS + 12'd3, value);
-        else csr_read_word(ADDR_ID, data);
-        begin
-          wait (csr_req === 1'b1);
-          wait_cycles(delay);
-          #0.31;
-          stage_at_reset = csr_ack ? 1 : csr_req ? 0 : 2;
-          core_reset_pulse(iteration % 5 == 0 ? 60 : 1 + iteration % 8);
-        end
-      join
-
-      // a write not yet acknowledged is performed after the reset, a completed one is reset
-      $display("core reset %0d cycles into a %s: %s", delay, write_access ? "write" : "read",
-               stage_at_reset == 0 ? "before csr_ack" : stage_at_reset == 1 ? "with csr_ack high" : "after the transfer");
-      if (write_access) begin
-        csr_read_word(ADDR_BIAS + 12'd3, data);
-        if (stage_at_reset == 0 ? data !== value : stage_at_reset == 2 ? data !== '0 : data !== value && data !== '0)
-          fail($sformatf("write interrupted by a core reset %0d cycles in: BIAS[3] reads 0x%08h", delay, data));
-      end else if (data !== ID_VALUE) begin
-        fail($sformatf("read of ID interrupted by a core reset %0d cycles in returned 0x%08h", delay, data));
-      end
-      csr_expect(ADDR_LAYER, '0, "read after a core reset during an access");
-      csr_write_word(ADDR_QUANT + 12'd2, (value ^ 32'h00FF_00FF) & 32'h003F_FFFF);
-      csr_expect(ADDR_QUANT + 12'd2, (value ^ 32'h00FF_00FF) & 32'h003F_FFFF, "access after a core reset during an access");
+      reset_during_access(delay, iteration % 5 == 0 ? 60 : 1 + iteration % 8, write_access);
     end
+
+    // weight loads cut by a core reset, each inside a lane word, then a run on what they left
+    play_case("weight_full");
+    for (int cut = 0; cut < 4; cut++) cut_weight_load($sformatf("weight_cut_%0d", cut));
+    play_case("weight_mixed");
 
     // a complete run after all of it
     play_case("reset_core_after");
@@ -759,6 +804,7 @@ module gromwell_tb;
     run_bands = (case_height + 1) / 2;
     in_accepted = 0;
     in_total = 0;
+    in_limit = case_in_count;
     out_received = 0;
     out_total = 0;
     pace_on = 1'b0;
@@ -886,14 +932,23 @@ module gromwell_tb;
     longint second_length;
     watchdog_cycles = 120000;
     status_expect(STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, '0, "STATUS before BIST");
+    begin_cycle = cycle;
 
-    // a core reset stops BIST
+    // a core reset stops BIST in every engine, so a run started well within the test's length
+    // loads and reads its weights as usual
     csr_write_word(ADDR_CTRL, CTRL_BIST_START);
     status_expect(STATUS_BIST_BUSY | STATUS_BIST_DONE, STATUS_BIST_BUSY, "STATUS after BIST_START");
-    wait_cycles(700);
+    wait_cycles(100);
+    @(negedge clk);
     core_reset_pulse(4);
     wait_cycles(3);
     status_expect('1, '0, "STATUS after a core reset during BIST");
+    load_setup("bist_reload");
+    load_beats("bist_reload");
+    program_channels();
+    start_run();
+    if (cycle - begin_cycle > 1500) fail("the run after the core reset started too late to meet BIST");
+    finish_run();
 
     begin_cycle = cycle;
     csr_write_word(ADDR_CTRL, CTRL_BIST_START);
@@ -901,7 +956,7 @@ module gromwell_tb;
 
     // START and BIST_START while BIST runs are ignored, so this BIST takes no longer than the last one
     csr_write_word(ADDR_CTRL, CTRL_START | CTRL_LOAD_WEIGHTS);
-    status_expect(STATUS_BUSY | STATUS_DONE | STATUS_BIST_BUSY, STATUS_BIST_BUSY, "START during BIST");
+    status_expect(STATUS_BUSY | STATUS_DONE | STATUS_BIST_BUSY, STATUS_DONE | STATUS_BIST_BUSY, "START during BIST");
     wait_cycles(1500);
     csr_write_word(ADDR_CTRL, CTRL_BIST_START);
     wait_bist(begin_cycle, first_length);
@@ -924,6 +979,22 @@ module gromwell_tb;
     if (first_length > second_length + 200) fail("BIST_START during BIST restarted it");
   endtask
 
+  // a core clock below the register clock keeps the completion high for several csr_clk cycles
+  // after the request falls, so the next transfer must wait for it to fall
+  task automatic test_slow_core();
+    logic [31:0] value;
+    watchdog_cycles = 12000;
+    for (int k = 0; k < 16; k++) begin
+      value = 32'h3C00_0000 | 32'(k * 32'h0001_0203);
+      csr_write_word(ADDR_BIAS + 12'(k), value);
+      csr_expect(ADDR_ID, ID_VALUE, "ID after a write");
+      csr_write_word(ADDR_QUANT + 12'(k), value & 32'h003F_FFFF);
+      csr_expect(ADDR_BIAS + 12'(k), value, "BIAS read back");
+    end
+    for (int delay = 0; delay < 24; delay++) reset_during_access(delay, 1 + delay % 3, delay % 2 == 0);
+    play_case("odd_small");
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -940,6 +1011,7 @@ module gromwell_tb;
       "reset_core": test_reset_core();
       "reset_csr": test_reset_csr();
       "bist": test_bist();
+      "slow_core": test_slow_core();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);

@@ -177,3 +177,34 @@ def test_pixel_and_output_beats():
     assert [index for index, (_, last) in enumerate(expected) if last] == [511, 767]
     data, _ = expected[5 * 128 + 3]
     assert data == 0x03FE01 << 128
+
+
+def test_cut_loads_keep_the_beats_taken():
+    rng = np.random.default_rng(14)
+    cuts = make_cases.WEIGHT_CUTS
+    full, stored, loads = make_cases.cut_loads(rng, 2, 16, cuts)
+    beats_full = model.weight_beats(full)
+    assert len(stored) == len(beats_full) == 96
+    for n, beat in enumerate(stored):
+        source = beats_full
+        for cut, (_, beats) in zip(cuts, loads):
+            if n < cut:
+                source = beats
+        assert beat == source[n]
+
+    # each cut ends after word 0 or 1 of a lane word, one cut in every lane
+    assert all((cut - 1) % 3 in (0, 1) for cut in cuts)
+    assert sorted((cut - 1) // 3 % 4 for cut in cuts) == [0, 1, 2, 3]
+
+
+def test_cut_loads_show_a_word_two_overwritten():
+    cuts = make_cases.WEIGHT_CUTS
+    _, _, stored, loads, layer, pixels = make_cases.weight_cut_stimulus(make_cases.WEIGHT_CUT_SEED, 2, 16, 2, cuts)
+    expected = model.winograd_outputs(layer, pixels, model.decode_weight_beats(stored, 2, 4))
+
+    # word 2 of the cut lane word taking the last word written instead must change the outputs
+    for cut, (_, beats) in zip(cuts, loads):
+        wrong = list(stored)
+        wrong[cut - 1 - (cut - 1) % 3 + 2] = beats[cut - 1]
+        outputs = model.winograd_outputs(layer, pixels, model.decode_weight_beats(wrong, 2, 4))
+        assert np.count_nonzero(outputs != expected) > 100
