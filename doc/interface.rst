@@ -331,6 +331,7 @@ In ``test_mode`` the pins act directly.
 
 Core reset alone (``rst_n``)
    Every register, the run, BIST and both stream interfaces return to their reset state, and the register port's core side is reset.
+   The macros keep their contents, so every weight beat accepted before the reset stays stored.
    ``in_ready`` and ``out_valid`` are low from the moment ``rst_n`` falls, so no beat is transferred while the core is in reset.
    A register transfer in progress is not acknowledged until the core has left reset; the access is then performed.
    A transfer whose ``csr_ack`` was already high completes normally, and the next transfer is acknowledged only after it has been performed.

@@ -372,11 +372,13 @@ The top-level testbench plays a case into the ports, checks every output beat ag
    * - ``test=odd``
      - K not a multiple of four, odd frame height, a small layer after K = 16
    * - ``test=reset_core``
-     - core reset in mid-traffic, then an access in the first cycle after it ends
+     - core reset in mid-traffic, then an access in the first cycle after it ends; weight loads cut by core resets, then a run on the weights left behind
    * - ``test=reset_csr``
      - register-port reset with a write held across it, then an access in the first cycle after it ends
    * - ``test=bist``
-     - memory BIST on every macro through the register port
+     - memory BIST on every macro through the register port; a core reset during BIST followed by a weight reload and a run
+   * - ``test=slow_core``
+     - core clock at 10 ns, slower than the register port: back-to-back accesses and a sweep of core resets across a transfer, which needs the quiet wait of the register-port crossing
 
 Size and lane count
 -------------------
