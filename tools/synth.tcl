@@ -1,4 +1,4 @@
-set options [dict create -blackbox {} -lib {}]
+set options [dict create -blackbox {} -lib {} -clock_gate {}]
 foreach {key value} $argv {
     if {$key in {-blackbox -lib}} {
         dict lappend options $key $value
@@ -8,7 +8,7 @@ foreach {key value} $argv {
 }
 foreach key {-top -files -sdc -out} {
     if {![dict exists $options $key]} {
-        error "usage: synth.tcl -top NAME -files LIST -sdc FILE -out NETLIST \[-blackbox MODULE\].. \[-lib FILE\].."
+        error "usage: synth.tcl -top NAME -files LIST -sdc FILE -out NETLIST \[-blackbox MODULE\].. \[-lib FILE\].. \[-clock_gate CELL\]"
     }
 }
 set top [dict get $options -top]
@@ -41,6 +41,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+
+# Registers that share an enable go behind an inferred gate. The gate's test enable is
+# tied low here and joined to scan_en by the scan step in layout.
+set clock_gate [dict get $options -clock_gate]
+if {$clock_gate ne ""} {
+    unset_dont_use $clock_gate
+    set_clock_gating -cells $clock_gate
+}
 
 # SLVT counts as 30% larger than its LVT twin, which keeps it near a tenth of the cells
 # and leaves the rest of the 28% to repair in layout.
