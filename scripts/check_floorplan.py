@@ -21,6 +21,8 @@ PIN_CHANNEL_MIN = 8.0
 CHAINS = 8
 CORNER_REACH = 10.0
 TOLERANCE = 0.01
+# pins on the inner edges stand back from the cut-out quarter by a spacing
+EDGE_GAP = 0.1
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -296,6 +298,18 @@ def net_of(design, inst, pin):
     return None
 
 
+def clock_root(design, net):
+    """The clock net ahead of clock gates and buffers."""
+    inputs = {"GCLK": "CLK", "Y": "A"}
+    for _ in range(64):
+        driver = next(((inst, pin) for inst, pin in design["nets"].get(net, ())
+                       if pin in inputs and design["components"].get(inst, ("",))[0].startswith(("ICG", "BUF"))), None)
+        if driver is None:
+            return net
+        net = net_of(design, driver[0], inputs[driver[1]])
+    return net
+
+
 def check_phase(report, design, masters, settings, routing, limits):
     die = design["die"]
     xs = [x for x, y in die]
@@ -400,9 +414,9 @@ def check_top(report, design, masters, settings, routing, limits):
     for name, (layer, rect) in design["pins"].items():
         if name in ("VDD", "VSS"):
             continue
-        if abs(rect[2] - notch_x) < TOLERANCE and rect[1] >= notch_y - TOLERANCE:
+        if abs(rect[2] - notch_x) < EDGE_GAP and rect[1] >= notch_y - TOLERANCE:
             side = "inner vertical"
-        elif abs(rect[3] - notch_y) < TOLERANCE and rect[0] >= notch_x - TOLERANCE:
+        elif abs(rect[3] - notch_y) < EDGE_GAP and rect[0] >= notch_x - TOLERANCE:
             side = "inner horizontal"
         elif abs(rect[0] - xs[0]) < TOLERANCE:
             side = "left"
@@ -438,7 +452,7 @@ def check_top(report, design, masters, settings, routing, limits):
                                    lambda inst, pin: inst == "PIN" and pin == f"scan_out[{chain}]", masters)
         whole = order == phases and finish is not None and head
         if chain == CHAINS - 1 and whole:
-            clocks = [net_of(design, inst, "CLK") for inst in head]
+            clocks = [clock_root(design, net_of(design, inst, "CLK")) for inst in head]
             latch = next((index for index, inst in enumerate(head)
                           if design["components"][inst][0].startswith("DLL")), None)
             whole = latch is not None and set(clocks[:latch + 1]) == {"csr_clk"} and "csr_clk" not in clocks[latch + 1:]

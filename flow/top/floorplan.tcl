@@ -95,12 +95,20 @@ foreach entry $phases place $places {
 
 # Macros stand in columns of facing pairs: the west column of a pair is mirrored so that
 # its pins face east across a pin channel to the pins of its partner. Two pairs stand
-# back to back, and the sorted instance names fill each column from the top.
-proc place_columns {macros x y rows} {
+# back to back, and the sorted instance names fill each column from the top. With a
+# partner distance, macro i faces macro i + partner, so that the two take their write
+# data from the same wires in the channel between them.
+proc place_columns {macros x y rows {partner 0}} {
     global macro_width macro_height keepout pin_channel grid_x
     set ordered {}
     foreach inst $macros {
-        lappend ordered [list [regexp -all -inline {\d+} [$inst getName]] $inst]
+        set index [regexp -all -inline {\d+} [$inst getName]]
+        if {$partner > 0} {
+            set within [expr {$index % $partner}]
+            set column [expr {2 * ($within / $rows) + $index / $partner}]
+            set index [expr {$column * $rows + $within % $rows}]
+        }
+        lappend ordered [list $index $inst]
     }
     set ordered [lsort -dictionary -index 0 $ordered]
     set columns [list $x \
@@ -127,18 +135,19 @@ set hub_y [expr {$die_height - $keepout - $macro_height}]
 place_columns $line_buffer $hub_x $hub_y 3
 
 # hub B: four rows between P2's pins and P3's pins, centred in height, leaving the
-# approach from the passage free
+# approach from the passage free; bank b of band set 0 faces bank b of set 1
 set hub_left [expr {$inner_x + $phase_width + [lindex $passage 0] + $lane_approach}]
 set hub_right [expr {$outer_x - $lane_approach}]
 set hub_x [expr {($hub_left + $hub_right - $macros_width) / 2}]
 set hub_y [expr {($notch_y + 2 * $macro_height + 6 * $keepout) / 2}]
-place_columns $output_banks $hub_x $hub_y 4
+place_columns $output_banks $hub_x $hub_y 4 [expr {[llength $output_banks] / 2}]
 
 # pins
 # Pins are drawn as shapes on the edge, centred on a track of their layer, because the pin
 # placer puts a pin of a polygon die onto the bounding box and not onto an inner edge.
 set pin_length 0.384
-proc place_row {names layer start step edge side} {
+set notch_gap 0.096
+proc place_row {names layer start step edge side {gap 0.0}} {
     global pin_length block dbu
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set width [$tech_layer getWidth]
@@ -152,7 +161,7 @@ proc place_row {names layer start step edge side} {
             lassign [[$block findTrackGrid $tech_layer] getGridPatternY 0] origin count step_dbu
         }
         set track [expr {$origin + round(($position * $dbu - $origin) / double($step_dbu)) * $step_dbu}]
-        set edge_dbu [expr {round($edge * $dbu)}]
+        set edge_dbu [expr {round(($side eq "west" ? $edge + $gap : $edge - $gap) * $dbu)}]
         set length [expr {round($pin_length * $dbu)}]
         set half [expr {$width / 2}]
         switch $side {
@@ -186,14 +195,16 @@ set step 1.92
 place_row $test_access M4 [expr {$upper_y - $channel / 2 + $step * [llength $test_access] / 2}] -$step 0 west
 
 # Clock and core reset enter at the notch corner, the input stream climbs the east edge
-# of hub A and the output stream runs east along the north edge of hub B.
-place_row {clk rst_n} M6 [expr {$notch_y + 2.0}] 2.0 $notch_x east
+# of hub A and the output stream runs east along the north edge of hub B. The router
+# takes the cut-out quarter as a wide obstruction, so pins on the inner edges stand back
+# from it by more than the wide-metal spacing of M5 and M6 (0.072 um).
+place_row {clk rst_n} M6 [expr {$notch_y + 2.0}] 2.0 $notch_x east $notch_gap
 set input_stream [concat in_valid in_ready [bus in_data 256]]
 set step [pitch [expr {$die_height - $notch_y - 10.0}] [llength $input_stream] 0.064]
-place_row $input_stream M6 [expr {$notch_y + 8.0}] $step $notch_x east
+place_row $input_stream M6 [expr {$notch_y + 8.0}] $step $notch_x east $notch_gap
 set output_stream [concat out_valid out_ready out_last [bus out_data 256]]
 set step [pitch [expr {$outer_x - $notch_x - 8.0}] [llength $output_stream] 0.048]
-place_row $output_stream M5 [expr {$notch_x + 6.0}] $step $notch_y north
+place_row $output_stream M5 [expr {$notch_x + 6.0}] $step $notch_y north $notch_gap
 
 # Routes cannot cross a partition east to west, so the channels beside P1 keep rows only
 # near the channel above it. A buffer tree with branches on both sides of P1 or P2 would

@@ -2,20 +2,16 @@ source [file dirname [info script]]/../common/load.tcl
 source [file dirname [info script]]/../common/report.tcl
 
 # settings
-set phase_insertion 340
+set hold_margin 6
 
-load_stage $::env(RESULTS)/4_place.odb
-
-# The partitions' timing views count the clock insertion inside them, and the tree will
-# balance the top's registers against the partitions' registers. Until the top has its
-# tree, the partitions' clock pins are taken that much earlier than the top's registers.
-set_clock_latency -$phase_insertion [get_pins u_phase*/clk]
+load_stage $::env(RESULTS)/5_cts.odb 1
+set_propagated_clock [all_clocks]
 
 # Signals route up to M7, which runs north to south only. M8 and M9 carry the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_report_file $::env(REPORTS)/5_groute.congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORTS)/6_groute.congestion.rpt -allow_congestion -verbose
 
 # Use of the passage between P2's north-east corner and the notch corner, and of its
 # approaches, by layer; a gcell counts when its centre lies in the box.
@@ -39,7 +35,7 @@ set areas [dict create \
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
-set out [open $::env(REPORTS)/5_groute.passage.rpt w]
+set out [open $::env(REPORTS)/6_groute.passage.rpt w]
 puts $out [format "%-16s %-6s %9s %9s %6s %9s" area layer capacity usage use% overflow]
 dict for {name box} $areas {
     lassign $box x_min y_min x_max y_max
@@ -74,12 +70,12 @@ dict for {name box} $areas {
     }
 }
 close $out
-puts [read [open $::env(REPORTS)/5_groute.passage.rpt]]
+puts [read [open $::env(REPORTS)/6_groute.passage.rpt]]
 
 # Map of the notch corner, 60 um around it: the use of each gcell over M2 to M7, and the
 # blocks, for the picture.
 set margin [expr {round(60.0 * $dbu)}]
-set out [open $::env(REPORTS)/5_groute.corner.csv w]
+set out [open $::env(REPORTS)/6_groute.corner.csv w]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -110,5 +106,19 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
 close $out
 
 estimate_parasitics -global_routing
-report_stage 5_groute
-save_stage 5_groute
+flow_hook groute
+
+report_stage 6_groute_before_repair
+
+# Setup repair here sized thousands of cells down and left the worst slack three times
+# worse than it found it, so this stage repairs hold alone.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+
+report_stage 6_groute
+report_clock_skew > $::env(REPORTS)/6_groute.skew.rpt
+save_stage 6_groute

@@ -3,18 +3,20 @@ source [file dirname [info script]]/../common/report.tcl
 source [file dirname [info script]]/../../scripts/scan_chains.tcl
 
 # settings
-set phase_insertion 340
 set density 0.60
 set keepout 2.0
 set band 24.0
 set reach 3
+set passage 18.0
+set entry_size 60.0
+set flag_strip 8.0
+set cone_depth 12
 
 load_stage $::env(RESULTS)/3_pdn.odb
 
-# The partitions' timing views count the clock insertion inside them, and the tree will
-# balance the top's registers against the partitions' registers. Until the top has its
-# tree, the partitions' clock pins are taken that much earlier than the top's registers.
-set_clock_latency -$phase_insertion [get_pins u_phase*/clk]
+# The partitions' views give their clock insertion as clock tree paths, so an ideal clock
+# at a partition pin already arrives that much ahead of the top's registers. No latency is
+# set on the pins, which would count the insertion twice.
 
 # The registers that drive or take a partition's pins stand in a band in front of its pin
 # edge. The placer takes a wire as straight, but a route between the two sides of a
@@ -43,17 +45,39 @@ proc neighbours {net depth direction} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x ni [list [$die xMin] [$die xMax]] && $y ni [list [$die yMin] [$die yMax]]} {
+        set notch_x $x
+        set notch_y $y
+    }
+}
+
+# The scatter's first stage takes the results of P0 and P1 at the passage, not at their
+# pins, so that the way from either partition to the banks is split between its two
+# cycles.
+proc faces_hub_b {inst} {
+    global notch_x passage keepout dbu
+    expr {[$inst getOrient] eq "MY" || [[$inst getBBox] xMax] >= $notch_x - round(($passage + $keepout) * $dbu)}
+}
 set phases [lsort [lmap cell [get_cells u_phase*] { sta::sta_to_db_inst $cell }]]
 set owners [dict create]
+set scatter_entry {}
 foreach inst $phases {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
         set direction [expr {[$iterm isInputSignal] ? "in" : "out"}]
         foreach register [neighbours [$iterm getNet] $reach $direction] {
-            dict set owners $register $inst 1
+            if {$direction eq "out" && [string match u_pixel_scatter.* [$register getName]] && ![faces_hub_b $inst]} {
+                lappend scatter_entry $register
+            } else {
+                dict set owners $register $inst 1
+            }
         }
     }
 }
+set scatter_entry [lsort -unique $scatter_entry]
 
 # A register that serves several partitions stays free.
 foreach inst $phases {
@@ -101,6 +125,60 @@ foreach inst $phases {
     puts "place: $count registers in front of [$inst getName]"
 }
 
+# The entry stands in the channel above P2, west of the passage: a route from P1 climbs
+# its own channel and turns east there, and buffers on a wire that ends east of P2 would
+# be placed as if it crossed P2.
+set phase2 [[$block findInst u_phase2] getBBox]
+set y_min [expr {[$phase2 yMax] + round($keepout * $dbu)}]
+set region [odb::dbRegion_create $block scatter_entry]
+odb::dbBox_create $region [expr {[$phase2 xMax] - round($entry_size * $dbu)}] $y_min \
+    [$phase2 xMax] [expr {$y_min + round($band * $dbu)}]
+set group [odb::dbGroup_create $region scatter_entry]
+foreach register $scatter_entry {
+    $group addInst $register
+}
+puts "place: [llength $scatter_entry] scatter registers at the passage"
+
+# Each fail flag of the BIST engine compares the read data of one memory. The flag stands
+# in the pin channel at that memory's pins, and its compare tree with it, so that a flag
+# and not 64 read wires runs back to the engine.
+proc fanin_macros {net depth} {
+    set found {}
+    if {$depth == 0 || $net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        } elseif {![is_register $inst]} {
+            foreach next [$inst getITerms] {
+                if {[$next isInputSignal]} {
+                    lappend found {*}[fanin_macros [$next getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set flags 0
+foreach inst [$block getInsts] {
+    if {![string match u_mem_bist.fail* [$inst getName]] || ![is_register $inst]} continue
+    set macros [fanin_macros [[$inst findITerm D] getNet] $cone_depth]
+    if {[llength $macros] != 1} continue
+    set box [[lindex $macros 0] getBBox]
+    if {[[lindex $macros 0] getOrient] eq "MY"} {
+        set x_min [expr {[$box xMax] + round($keepout * $dbu)}]
+    } else {
+        set x_min [expr {[$box xMin] - round(($keepout + $flag_strip) * $dbu)}]
+    }
+    set name "bist_[$inst getName]"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x_min [$box yMin] [expr {$x_min + round($flag_strip * $dbu)}] [$box yMax]
+    [odb::dbGroup_create $region $name] addInst $inst
+    incr flags
+}
+puts "place: $flags BIST fail flags at their memories"
+
 # first placement, which orders the chains
 global_placement -density $density
 source [file dirname [info script]]/stitch.tcl
@@ -110,11 +188,11 @@ flow_hook place
 global_placement -incremental -timing_driven -density $density
 estimate_parasitics -placement
 
-# Case analysis on scan_en keeps repair off its net, so it is lifted for this repair to
-# give the enable a buffer tree.
-unset_case_analysis [get_ports scan_en]
+# Case analysis on scan_en and test_mode keeps repair off their nets, so it is lifted for
+# this repair to give both a buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_flop SDFHx1_ASAP7_75t_L
 set chains 8
 set band [expr {round(10.0 * $dbu)}]
+set margin [expr {round(5.0 * $dbu)}]
 
 # Every hop of a chain is timed in the functional mode as well, so each chain starts on
 # the top flop nearest its scan_in pin, hands over to P0 from the top flop nearest P0's
@@ -27,6 +28,26 @@ proc nearest_flop {point} {
     dict set taken [lindex $best 1] 1
     return [lindex $best 1]
 }
+# A hop whose straight line crosses a partition, from P1 around P2, also passes a top
+# flop at the passage, so that each part of it is short and its buffers follow the channels.
+proc crosses_phase {from to} {
+    global phases margin
+    foreach phase $phases {
+        set box [$phase getBBox]
+        for {set step 1} {$step < 20} {incr step} {
+            set x [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $step / 20}]
+            set y [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $step / 20}]
+            if {$x > [$box xMin] + $margin && $x < [$box xMax] - $margin && $y > [$box yMin] + $margin
+                    && $y < [$box yMax] - $margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set phase2 [[$block findInst u_phase2] getBBox]
+set passage_point [list [expr {([$phase2 xMax] + $notch_x) / 2}] [expr {([$phase2 yMax] + $notch_y) / 2}]]
+
 set taken {}
 foreach cell [all_registers -clock csr_clk -cells] {
     dict set taken [sta::sta_to_db_inst $cell] 1
@@ -43,11 +64,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lasts [nearest_flop [centre [[$entry_phase findITerm "scan_in\[$chain\]"] getBBox]]]
     set port [$block findBTerm "scan_out\[$chain\]"]
     lappend tails [nearest_flop [centre [[lindex [$port getBPins] 0] getBBox]]]
-    foreach phase [lrange $phases 1 end] {
-        lappend links [nearest_flop [centre [[$phase findITerm "scan_in\[$chain\]"] getBBox]]]
+    foreach from [lrange $phases 0 end-1] to [lrange $phases 1 end] {
+        set hop {}
+        if {[crosses_phase [centre [[$from findITerm "scan_out\[$chain\]"] getBBox]] \
+                [centre [[$to findITerm "scan_in\[$chain\]"] getBBox]]]} {
+            lappend hop [nearest_flop $passage_point]
+        }
+        lappend hop [nearest_flop [centre [[$to findITerm "scan_in\[$chain\]"] getBBox]]]
+        lappend links $hop
     }
 }
-set ends [concat $heads $lasts $tails $links]
+set ends [concat $heads $lasts $tails {*}$links]
 
 # register-port flops and core flops, each in a serpentine over bands of the die
 set port_flops {}
@@ -73,7 +100,7 @@ set core_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [ls
 # Chains of equal length: chain 7 takes the register-port flops and the lockup latch ahead
 # of its share of the core flops.
 set hops [expr {[llength $phases] - 1}]
-set extra [expr {3 + $hops}]
+set extra [expr {3 + [llength [concat {*}[lrange $links 0 [expr {$hops - 1}]]]]}]
 set total [expr {[llength $port_order] + [llength $core_order] + $extra * $chains - 1}]
 set lockup [$block findInst scan_lockup]
 set first 0
@@ -119,14 +146,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$entry_phase findITerm "scan_in\[$chain\]"] connect $net
     lappend names [$entry_phase getName]
 
-    foreach from [lrange $phases 0 end-1] to [lrange $phases 1 end] link [lrange $links [expr {$chain * $hops}] [expr {($chain + 1) * $hops - 1}]] {
+    foreach from [lrange $phases 0 end-1] to [lrange $phases 1 end] hop [lrange $links [expr {$chain * $hops}] [expr {($chain + 1) * $hops - 1}]] {
         set net [[$from findITerm "scan_out\[$chain\]"] getNet]
         [$to findITerm "scan_in\[$chain\]"] disconnect
-        set si [$link findITerm SI]
-        if {[$si getNet] ne "NULL"} { $si disconnect }
-        $si connect $net
-        [$to findITerm "scan_in\[$chain\]"] connect [scan::output_net $link QN]
-        lappend names [$link getName] [$to getName]
+        foreach link $hop {
+            set si [$link findITerm SI]
+            if {[$si getNet] ne "NULL"} { $si disconnect }
+            $si connect $net
+            set net [scan::output_net $link QN]
+            lappend names [$link getName]
+        }
+        [$to findITerm "scan_in\[$chain\]"] connect $net
+        lappend names [$to getName]
     }
 
     set tail [lindex $tails $chain]

@@ -1,0 +1,141 @@
+source [file dirname [info script]]/../common/load.tcl
+
+set checks {}
+proc result {name passed detail} {
+    lappend ::checks [list $name $passed $detail]
+}
+
+# A miss listed in signoff/pending under DESIGN_flow_CHECK is reported and passes.
+proc pending {name} {
+    if {![file exists signoff/pending]} { return 0 }
+    set file [open signoff/pending]
+    set rows [split [read $file] \n]
+    close $file
+    foreach row $rows {
+        if {[lindex $row 0] eq "$::env(DESIGN)_flow_$name"} { return 1 }
+    }
+    return 0
+}
+
+# Every query of the constraints is watched, so that a pattern that matches nothing is
+# caught, also beside others that match.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command watched_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [uplevel 1 [list watched_COMMAND {*}$args]]
+        if {[lsearch -glob $args -*] < 0} {
+            foreach pattern [lindex $args end] {
+                if {![llength [uplevel 1 [list watched_COMMAND -quiet $pattern]]]} {
+                    lappend ::unmatched "COMMAND $pattern"
+                }
+            }
+        } elseif {![llength $found]} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+set routed [string match *_route $::env(SOURCE)]
+set tree [expr {$::env(SOURCE) ni {1_floorplan 2_scan 3_pdn 4_place}}]
+load_stage $::env(RESULTS)/$::env(SOURCE).odb $tree
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+result constraints_match [expr {![llength $unmatched]}] [join $unmatched "; "]
+
+# unconstrained endpoints, unclocked registers and loops
+if {$routed && [file exists $::env(RESULTS)/$::env(SOURCE).spef]} {
+    read_spef $::env(RESULTS)/$::env(SOURCE).spef
+} else {
+    estimate_parasitics -placement
+}
+with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}
+result constrained [expr {[string trim $text] eq ""}] [string range [string trim $text] 0 400]
+
+# macros inside the core, apart and in an allowed orientation
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set faults {}
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name not fixed" }
+    if {[$inst getOrient] ni {R0 R180 MX MY}} { lappend faults "$name turned [$inst getOrient]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name outside the core"
+    }
+    foreach other $boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend faults "$name overlaps another macro"
+        }
+    }
+    lappend boxes $box
+}
+result macros_legal [expr {![llength $faults]}] [join $faults "; "]
+
+set placed [expr {![catch {check_placement} message]}]
+result placement_legal $placed [expr {$placed ? "" : $message}]
+
+# supplies: every cell pin on its net, and each net one connected grid
+set open {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { lappend open "$net: $message" }
+}
+result supplies_connected [expr {![llength $open]}] [join [lrange $open 0 9] "; "]
+
+# routing, once the design is routed
+if {$routed} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    result nets_routed [expr {![llength $unrouted]}] [join [lrange $unrouted 0 9] "; "]
+
+    set violations 0
+    set report [open $::env(REPORTS)/$::env(SOURCE).drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $report
+    result route_drc [expr {$violations == 0 || [pending route_drc]}] "$violations violations"
+}
+
+# Negative slack passes only where signoff/pending lists it.
+foreach side {max min} name {setup_slack hold_slack} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set listed [pending $name]
+    result $name [expr {$slack >= 0 || $listed}] \
+        [format "worst %.1f ps%s" $slack [expr {$listed ? ", listed as pending" : ""}]]
+}
+
+# constraints of the shift mode, on the same layout
+set unmatched {}
+read_sdc $::env(SHIFT_SDC)
+result shift_constraints_match [expr {![llength $unmatched]}] [join $unmatched "; "]
+
+# summary
+set passed 0
+set failed 0
+foreach entry $checks {
+    lassign $entry name ok detail
+    puts [format "%-20s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+    if {$ok} { incr passed } else { incr failed }
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

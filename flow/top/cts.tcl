@@ -1,0 +1,84 @@
+source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/../common/report.tcl
+source [file dirname [info script]]/../common/threshold.tcl
+
+# settings
+set root_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 6
+set slvt_share 0.24
+set slvt_margin 20
+
+load_stage $::env(RESULTS)/4_place.odb
+set block [ord::get_db_block]
+
+# The tree would put the memories on the partitions' macro tree, far ahead of the
+# registers that read them. Their clock pins leave the clock for the build and join
+# the nearest register branch after it.
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    lappend memories [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# The platform's clock wire value is that of the lower layers; the tree runs on M5.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The partitions' clock pins are sinks whose insertion delay comes from their views, so
+# the trunk reaches them that much ahead of the top's registers.
+flow_hook cts
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
+    {*}$::env(CTS_ARGS)
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list $net {*}[$driver getLocation]]
+    }
+}
+foreach entry $memories {
+    lassign $entry inst original
+    lassign [centre [[$inst findITerm clk] getBBox]] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    [$inst findITerm clk] connect [expr {$best eq "" ? $original : [lindex $best 1]}]
+}
+puts "cts: [llength $memories] memories on [llength $leaves] register branches"
+
+# port budgets against the tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+limit_slvt $slvt_share $slvt_margin
+
+report_stage 5_cts
+report_clock_skew > $::env(REPORTS)/5_cts.skew.rpt
+report_clock_latency > $::env(REPORTS)/5_cts.latency.rpt
+save_stage 5_cts
