@@ -17,7 +17,13 @@ global_route -congestion_report_file $::env(REPORTS)/6_groute.congestion.rpt
 
 estimate_parasitics -global_routing
 flow_hook groute
-repair_design
+
+# The scan enable reaches the lane gates across the die, and its tree from placement
+# grows past the slew limit once routed. Its case analysis is lifted for this repair,
+# and the margin covers what detailed routing adds.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

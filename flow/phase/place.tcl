@@ -17,6 +17,10 @@ global_placement -density $density
 set order [scan::stitch $scan_flop $chains scan_in scan_out]
 scan::write_chains $order $::env(REPORTS)/scan_chains.txt
 
+# A buffer behind every input pin keeps the pin's load to one cell, also where a
+# synchronous reset puts a gate between the pin and its capture flop.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # placement with the chains and timing
 flow_hook place
 global_placement -incremental -timing_driven -density $density
