@@ -1,0 +1,17 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+top-first-pass-a,2026-12-21,top,synth,,,,,,42769,,clock gates inferred with the partition view read: 1873 gates for 12569 of 14449 registers
+top-first-pass-a,2026-12-21,top,4_place,-55.2,-2133.2,-268.7,,,67902,10734,partition pins still given -340 ps latency on top of their views' clock tree paths
+top-first-pass-b,2026-12-21,top,4_place,-81.5,-671.1,23.5,,,,,no latency on partition pins; worst path BIST fail flags
+top-first-pass-c,2026-12-21,top,6_groute,-182.7,-3103.6,7.4,14605,,,,scatter entry east of P2: 40 wires routed straight across P2
+top-first-pass-d,2026-12-21,top,6_groute,-423.6,-414489.8,-1.2,3105,,93786,13562,setup repair after global route made it worse; dropped
+top-first-pass-e,2026-12-21,top,4_place,-113.9,-933.6,-9.8,,,70603,11558,scatter entry above P2; banks b and b+8 face; BIST flags at their memories; scan hop P1-P2 through the passage
+top-first-pass-e,2026-12-21,top,5_cts,-165.5,-8199.8,5.6,,,78989,12647,5486 hold buffers; insertion up to 568 ps at top registers
+top-first-pass-e,2026-12-21,top,6_groute,-154.2,-5620.3,5.0,3105,,,,hold repair only
+top-first-pass-e,2026-12-21,top,7_route,,,,,1041,,,1038 markers between inner-edge pins and the cut-out quarter; 1 short on M7 at the P1 mouth
+phase-signoff-1a,2026-12-21,phase,signoff timing,18.0,0,9.2,,0,67726,9448,electrical fails: tile_valid wt_valid cfg_valid bist_start reach a reset gate with no buffer; scan_en slew 308.6 of 320 ps
+phase-signoff-1b,2026-12-21,phase,signoff layout,,,,,0,67440,9415,buffer behind every input; ir fails: VDD 0.87% (6.06 mV) under a clock leaf buffer in a macro pin channel with M5 at 5.4 um
+phase-signoff-1c,2026-12-21,phase,signoff,17.4,0,9.1,,0,66524,9355,3:2 floorplan; M5 at 2.7 um; scan_en repaired after global route; 27 checks pass; ir 0.51%; record had no row
+top-first-pass-e,2026-12-21,top,signoff-timing,-115.3,,-169.1,,,,,sign-off timing on the first routed DEF: setup func/SS -115 ps (74 ends); hold shift/SS -169 ps at the synchronizers; test_mode unbuffered
+top-first-pass-f,2026-12-21,top,6_groute,-175.2,-2223.8,2.8,3136,,,,inner-edge pins 0.048 um back from the cut-out quarter
+top-first-pass-f,2026-12-21,top,7_route,-114.1,-1313.1,-1.1,,525,81154,12865,clean make top into build/top; 519 pin markers at the cut-out quarter (0.048 um gap); 6 others at the P1 mouth; no extraction so slacks are placement estimates
+top-first-pass-f,2026-12-21,top,signoff-timing,-134.2,,-186.0,,,,,clean build: setup func/SS -134 ps (86 ends); hold func/FF -1.2 ps; hold shift/SS -186 ps in the register-port crossing; test_mode unbuffered
