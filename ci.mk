@@ -3,11 +3,16 @@
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD)/signoff
 CI_SIGNOFF_CORES ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-early
 
-ci: ci-model ci-function ci-flow ci-early test
+# the bench checks and the flow run side by side; the checks on the layout follow
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-early
+	$(MAKE) test
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
@@ -21,6 +26,6 @@ ci-function:
 ci-flow:
 	$(MAKE) -j 2 phase top
 
-ci-early: ci-flow
+ci-early:
 	$(SIGNOFF) run signoff/$(PHASE).toml --early $(PHASE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(PHASE)-early -j $(CI_SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(TOP)-early -j $(CI_SIGNOFF_CORES)
