@@ -88,7 +88,7 @@ $(TOP_DIR)/4_place.sha: $(TOP_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/top/place.tcl flow/top/stitch.tcl scripts/scan_chains.tcl $(TOP_FLOW_FILES) \
 		$(TOP_FLOW_VALUES)
 
-$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.sha
+$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def &: $(TOP_DIR)/4_place.sha
 	$(call top_stage,flow/top/place.tcl,4_place,slow)
 
 $(TOP_CHAINS): $(TOP_DIR)/4_place.odb ;
