@@ -29,3 +29,13 @@ ci-flow:
 ci-early:
 	$(SIGNOFF) run signoff/$(PHASE).toml --early $(PHASE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(PHASE)-early -j $(CI_SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(TOP)-early -j $(CI_SIGNOFF_CORES)
+
+# every level through the whole sign-off run, then the own checks; outside CI
+SIGNOFF_CHECKS += equiv-top check-scan-top
+
+.PHONY: signoff
+signoff:
+	$(MAKE) phase top
+	$(SIGNOFF) run signoff/$(PHASE).toml --out $(SIGNOFF_OUT)/$(PHASE) -j $(CI_SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(CI_SIGNOFF_CORES)
+	$(MAKE) test $(SIGNOFF_CHECKS)
