@@ -154,6 +154,8 @@ top:
 endif
 
 include scripts/checks.mk
+include scripts/power.mk
+include scripts/timing.mk
 include ci.mk
 
 # checks for CI; other fragments add their own to TEST_TARGETS

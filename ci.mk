@@ -31,7 +31,7 @@ ci-early:
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(TOP)-early -j $(CI_SIGNOFF_CORES)
 
 # every level through the whole sign-off run, then the own checks; outside CI
-SIGNOFF_CHECKS += equiv-top check-scan-top
+SIGNOFF_CHECKS += equiv-top check-scan-top check-flat
 
 .PHONY: signoff
 signoff:

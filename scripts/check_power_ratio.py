@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LOADS = {"full": "test=workload", "half": "test=half", "idle": "test=idle"}
+CELL_PARTS = ("clock", "sequential", "combinational")
+
+
+class Refused(Exception):
+    pass
+
+
+def changed_inputs(report):
+    """Inputs of the run that differ from the files in the work tree now."""
+    changed = []
+    for name, digest in report.get("inputs", {}).items():
+        path = ROOT / name
+        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            changed.append(name)
+    return changed
+
+
+def bench_figures(path):
+    if not path.is_file():
+        raise Refused(f"no bench log at {path}")
+    return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", path.read_text(errors="replace"), re.M)}
+
+
+def read_run(folder, load):
+    """Standard-cell and macro power of one load, from the sign-off report in folder."""
+    path = folder / "report.json"
+    if not path.is_file():
+        raise Refused(f"no report at {path}")
+    report = json.loads(path.read_text())
+    if changed := changed_inputs(report):
+        raise Refused(f"{folder} is out of date: {', '.join(changed[:3])} changed since the run")
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass":
+        raise Refused(f"the power check of {folder} did not pass ({power.get('status') if power else 'not run'})")
+    items = {item["name"]: item["text"] for item in power["items"]}
+    run = re.search(r" on the run (\S+), mode", items.get("total", ""))
+    if not run or run.group(1) != LOADS[load]:
+        raise Refused(f"{folder} ran {run.group(1) if run else 'no workload'}, not {LOADS[load]}")
+    window = next((re.match(r"activity is counted from (\S+) to (\S+) ns", note) for note in power["notes"]
+                   if note.startswith("activity is counted from")), None)
+    if not window:
+        raise Refused(f"{folder} counted its activity over the whole run, not the {load}-load window")
+    start, end = float(window.group(1)), float(window.group(2))
+    bench = bench_figures(folder / "activity" / "run.log")
+    for edge, time in (("start", start), ("end", end)):
+        expected = bench.get(f"{load}_window_{edge}_ns")
+        if expected is None or abs(expected - time) > 1e-5 * expected:
+            raise Refused(f"the window of {folder} has its {edge} at {time} ns, not at the FIGURE {load}_window_{edge}_ns ({expected})")
+    figures = {name: entry["value"] for name, entry in power["figures"].items()}
+    missing = [f"{part}_power_mw" for part in CELL_PARTS + ("macro",) if f"{part}_power_mw" not in figures]
+    if missing:
+        raise Refused(f"{folder} gives no {', '.join(missing)}")
+    cells = sum(figures[f"{part}_power_mw"] for part in CELL_PARTS)
+    return {"folder": folder, "run": run.group(1), "start": start, "end": end, "cells": cells,
+            "macros": figures["macro_power_mw"], "busy": bench.get("busy_fraction"), "top": report.get("top")}
+
+
+def read_level(folders):
+    runs = {load: read_run(pathlib.Path(folder), load) for load, folder in zip(LOADS, folders)}
+    busy = runs["half"]["busy"]
+    if busy is None:
+        raise Refused(f"the half-load run in {runs['half']['folder']} printed no FIGURE busy_fraction")
+    return runs
+
+
+def show(title, runs):
+    print(title)
+    print(f"  {'load':<5} {'run':<14} {'window, ns':<22} {'cells, mW':>10} {'macros, mW':>11} {'of full':>8}")
+    for load, run in runs.items():
+        window = f"{run['start']:.1f} to {run['end']:.1f}" if "start" in run else "(each level's)"
+        macros = f"{run['macros']:11.2f}" if "macros" in run else f"{'':11}"
+        print(f"  {load:<5} {run['run']:<14} {window:<22} {run['cells']:10.2f} {macros} "
+              f"{run['cells'] / runs['full']['cells']:8.3f}")
+
+
+def judge_busy(name, runs, busy_range):
+    busy = runs["half"]["busy"]
+    passed = busy_range[0] <= busy <= busy_range[1]
+    print(f"{name}: busy fraction of the half-load run {busy:.4f} (within {busy_range[0]:g} to {busy_range[1]:g})"
+          f" {'pass' if passed else 'FAIL, so its half-load figure is refused'}")
+    return passed
+
+
+def judge_ratios(name, runs, limits):
+    ok = True
+    for load, limit in limits.items():
+        ratio = runs[load]["cells"] / runs["full"]["cells"]
+        passed = ratio <= limit
+        print(f"{name}: {load} load at {100 * ratio:.1f}% of full load (at most {100 * limit:g}%) {'pass' if passed else 'FAIL'}")
+        ok &= passed
+    return ok
+
+
+def measured_copy(level):
+    """The partition copy whose activity the power check counts, as (label, instance)."""
+    try:
+        instance = json.loads((ROOT / "designs" / f"{level}.json").read_text())["bench"]["instance"]
+    except (OSError, KeyError, TypeError, ValueError):
+        return "the bench's copy", "not named"
+    number = re.search(r"u_phase(\d+)$", instance)
+    return (f"P{number.group(1)}" if number else instance), instance
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--partition", nargs=3, metavar=("FULL", "HALF", "IDLE"), required=True,
+                        help="sign-off output folders of the partition's power runs")
+    parser.add_argument("--top", nargs=3, metavar=("FULL", "HALF", "IDLE"), help="the same for the top")
+    parser.add_argument("--copies", type=int, default=4)
+    parser.add_argument("--idle-max", type=float, default=0.15)
+    parser.add_argument("--half-max", type=float, default=0.60)
+    parser.add_argument("--busy", nargs=2, type=float, default=(0.4, 0.6))
+    arguments = parser.parse_args()
+    limits = {"idle": arguments.idle_max, "half": arguments.half_max}
+
+    print("standard cells only: clock, sequential and combinational power; the macros are left out")
+    ok, levels, copy = True, {}, ("P0", "")
+    for level, folders in (("partition", arguments.partition), ("top", arguments.top)):
+        if folders is None:
+            continue
+        try:
+            levels[level] = read_level(folders)
+        except Refused as error:
+            print(f"{level}: FAIL, {error}")
+            ok = False
+            continue
+        runs = levels[level]
+        name = runs["full"]["top"]
+        note = ""
+        if level == "partition":
+            copy = measured_copy(name)
+            note = f", the figures of {copy[0]} ({copy[1]})"
+        show(f"{name}{note}:", runs)
+        ok &= judge_busy(name, runs, arguments.busy)
+
+    if "partition" in levels and "top" in levels:
+        partition, top = levels["partition"], levels["top"]
+        whole = {load: {"run": top[load]["run"], "cells": top[load]["cells"] + arguments.copies * partition[load]["cells"]}
+                 for load in LOADS}
+        show(f"whole block, the top's own cells and {arguments.copies} times those of {copy[0]}:", whole)
+        ok &= judge_ratios("whole block", whole, limits)
+    elif arguments.top is None and "partition" in levels:
+        # until the top is routed the partition's own ratios stand in
+        ok &= judge_ratios(levels["partition"]["full"]["top"], levels["partition"], limits)
+        print("whole block: not judged, since no runs of the top were given")
+    else:
+        print("whole block: FAIL, it needs the runs of both levels")
+        ok = False
+    print(f"power ratio: {'pass' if ok else 'FAIL'}")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

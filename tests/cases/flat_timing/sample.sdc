@@ -1,0 +1,20 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+set_input_delay -clock clk -max 200 [get_ports d]
+set_input_delay -clock clk -min 120 [get_ports d]
+set_output_delay -clock clk -max 200 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]
