@@ -11,7 +11,7 @@ read_db $::env(SOURCE)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Ideal clock nets would be left out of the estimate.
+# Clock nets are left out of the estimate while the clocks are ideal.
 set_propagated_clock [all_clocks]
 
 # A net that carries a port's name without joining the port (the stitch leaves some on
@@ -25,7 +25,9 @@ foreach net [$design getNets] {
     }
 }
 
-# The estimate from global routes leaves out the clock nets, so every stage is estimated
-# from the placement.
-estimate_parasitics -placement -spef_file $::env(SPEF)
+if {[string match *route* [file tail $::env(SOURCE)]]} {
+    estimate_parasitics -global_routing -spef_file $::env(SPEF)
+} else {
+    estimate_parasitics -placement -spef_file $::env(SPEF)
+}
 write_verilog $::env(NETLIST)
