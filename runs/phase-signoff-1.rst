@@ -3,8 +3,8 @@ Partition sign-off, first pass
 
 The partition ``deconv_phase`` was taken through ``signoff run signoff/deconv_phase.toml`` at four cores, on the layout that ``make phase`` builds.
 The groups that need no bench ran first, each in a folder of its own: timing on the first routed layout, layout and logic on the next one, and decks on the final one.
-Two checks failed and were fixed in the flow, and a slew that had passed by 3% was fixed with them.
-During this work the partition floorplan was changed to the top's 3:2 box (8 um pin channels, a die of 132.35 x 192.24 um), and the whole run is on that layout.
+Two checks failed and were fixed in the flow, and a slew that had passed by less than 4% was fixed with them.
+During this work the partition floorplan was changed to the top's 3:2 box (8 um pin channels, a die of 132.35 x 192.24 um), and both whole runs are on that layout.
 
 Port buffers
 ------------
@@ -80,8 +80,8 @@ Results
      - 0.87% and 0.58%
      - 0.51% and 0.43%
 
-The whole run passed 27 checks.
-Its only failure was ``record``, because ``runs/signoff.csv`` had no row for the partition yet, and a second whole run with ``--record`` wrote it.
+The first whole run passed 27 checks and failed only ``record``, because ``runs/signoff.csv`` had no row for the partition yet.
+A second whole run with ``--record`` wrote its 20 figures and ended ``SIGNOFF PASS deconv_phase: 27 passed``, with the same figures.
 Logic, decks and bench passed on every run: equivalence and the RTL check with ``scan_en`` and ``test_mode`` held at 0, mutants 30 of 30 and 16 of 20 in control logic, line and branch coverage 100%, and DRC and LVS clean.
 
 Not checked
