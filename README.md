@@ -65,6 +65,7 @@ Open, each listed in [signoff/pending](signoff/pending) where a check reports it
 - The top gates 87% of its registers, so the whole block gates about 94% against 95%; the register file's write decode is the largest ungated group.
 - The whole sign-off run of the top has not been made yet; `make signoff` runs it.
 - Power at idle, half and full load and the IR drop at 1.25 times full load are measured on the partition only; the top's figures need its routed, extracted layout.
+- The IR drop counts each macro at its Liberty power, 3.98 mW on average at full load, above the 2.5 mW of the requirement; the sign-off command gives every macro one figure, so the 0.1 mW of a disabled macro is not modelled.
 - A mutant that stops the BIST compare from reporting a mismatch cannot be caught through the ports while the memory model never fails; none was drawn, and it is listed as a weakness.
 - RTL freeze has not been declared.
 
