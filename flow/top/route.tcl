@@ -6,8 +6,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 flow_hook route
+# The markers left at the inner-edge pins do not fall after the first dozen passes, and
+# each later pass takes two minutes, so the router stops there; what is left is listed.
 detailed_route -output_drc $::env(REPORTS)/7_route.drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer M7 -verbose 1
+    -top_routing_layer M7 -droute_end_iter 12 -verbose 1
 
 # The kit's technology LEF has no antenna rules and no diode cell, so this only checks.
 check_antennas -report_file $::env(REPORTS)/7_route.antenna.rpt
