@@ -16,3 +16,7 @@ top-first-pass-f,2026-12-21,top,6_groute,-175.2,-2223.8,2.8,3136,,,,inner-edge p
 top-first-pass-f,2026-12-21,top,7_route,-114.1,-1313.1,-1.1,,525,81154,12865,clean make top into build/top; 519 pin markers at the cut-out quarter (0.048 um gap); 6 others at the P1 mouth; no extraction so slacks are placement estimates
 top-first-pass-f,2026-12-21,top,signoff-timing,-134.2,,-186.0,,,,,clean build: setup func/SS -134 ps (86 ends); hold func/FF -1.2 ps; hold shift/SS -186 ps in the register-port crossing; test_mode unbuffered
 phase-signoff-1d,2026-12-21,phase,signoff,17.4,0,9.1,,0,66524,9355,whole run with --record: SIGNOFF PASS with 27 checks; figures in runs/signoff.csv
+ci-dry-run,2026-12-21,phase,7_route,11.4,0,9.2,,0,,,clean clone; .ci/run exit 0 in 81 min
+ci-dry-run,2026-12-21,top,4_place,-172.7,,4.1,,,,,worst top mem_bist fail flags
+ci-dry-run,2026-12-21,top,6_groute,-248.4,,3.9,4463,,,,hold repair only at global route
+ci-dry-run,2026-12-21,top,7_route,-95.9,,1.9,,261,,,router stopped after twelve passes; 94 shorts

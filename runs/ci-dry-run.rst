@@ -1,0 +1,66 @@
+CI dry run from a clean clone
+=============================
+
+``.ci/run`` ran in a fresh clone of main, with an empty home folder and the locked limits beside it, as CI runs it.
+It installed Python and pytest, then ran ``make ci``: the model and own-check tests, lock, design, bench, coverage and mutants at both levels beside both flows at full size, early sign-off on each placed DEF, and the flow checks, equivalence, scan shift and four-state reset checks.
+It ended with exit 0 after 81 minutes, on the commit that caps the top's detailed routing at twelve passes.
+
+A first attempt was stopped after 35 minutes for two causes.
+The top's placement rule named the database and the DEF as two targets of one recipe, so the parallel make ran placement twice at once into the same files; the rule is now a grouped target.
+The top's detailed routing had no pass limit and was at its ninth pass with about 500 markers after 28 minutes, each pass taking two minutes or more; it now stops after twelve passes, and the markers left are listed as pending.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 847 s        (gromwell_deconv)
+   PASS  sdc          21 of 21 items passed, 406 s      (gromwell_deconv, early)
+   route_drc            pass  261 violations
+   setup_slack          pass  worst -95.9 ps, listed as pending
+   hold_slack           pass  worst 1.9 ps, listed as pending
+   deconv_phase: EQUIVALENT (exit 0)
+   scan shift: 8 of 8 chains pass
+   xreset gromwell_deconv from build/top/final/gromwell_deconv.v: 4 of 4 outputs pass
+   9 passed, 0 failed                                    (partition flow checks)
+   69 passed in 141.53s                                  (pytest)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow or markers
+   * - partition
+     - placement
+     - +15.8
+     - 
+     - 
+   * - partition
+     - detailed route
+     - +11.4
+     - +9.2
+     - 0 markers
+   * - top
+     - placement
+     - -172.7
+     - +4.1
+     - 
+   * - top
+     - clock tree
+     - -135.6
+     - +6.0
+     - 
+   * - top
+     - global route
+     - -248.4
+     - +3.9
+     - overflow 4,463
+   * - top
+     - detailed route
+     - -95.9
+     - +1.9
+     - 261 markers, 94 shorts
+
+The top's worst placed paths end at the top BIST engine's fail flags (-172.7 ps), which compare the raw read data of 28 macros in both hubs against one expected word, then at the register file's BIST fail map and the register-port read hold (about -50 ps).
+Registering each macro's mismatch before the fail flag, and the register file's write decode in the core domain, are the RTL changes that these paths call for; neither is made yet.
+Not run here: the whole sign-off of either level, equivalence and scan shift of the top's final netlist, and the power runs.

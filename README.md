@@ -29,9 +29,9 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 | partition utilization at the floorplan | 62% starting figure | 60.1% | `make floorplan-phase` |
 | partition SLVT share | at most 28% | 24.0% | partition sign-off |
 | partition DRC, LVS | clean | clean | partition sign-off |
-| top setup slack at SS | at least 0 | -134 ps (86 endpoints) | top timing, runs/top-first-pass.rst |
-| top hold slack | at least 0 | -1.2 ps func at FF; -186 ps shift | top timing |
-| top router markers | 0 | 525 | `make top` |
+| top setup slack at SS | at least 0 | placed -172.7 ps, routed -95.9 ps by the flow's timer (clean rebuild); -134 ps, 86 endpoints, in sign-off timing of the first routed top | runs/ci-dry-run.rst; runs/top-first-pass.rst |
+| top hold slack | at least 0 | +1.9 ps by the flow's timer (clean rebuild); -1.2 ps func at FF and -186 ps in shift in sign-off timing of the first routed top | runs/ci-dry-run.rst; runs/top-first-pass.rst |
+| top router markers | 0 | 261 after twelve passes, 94 of them shorts | `make top` in the CI dry run, runs/ci-dry-run.rst |
 | clock insertion across the hierarchy, SS with OCV | at most 645 ps | 673.6 ps, at a line-buffer macro (top parasitics estimated) | `make check-flat-estimate` on the routed top |
 | clock skew across the hierarchy | at most 120 ps | 200.2 ps (top parasitics estimated) | `make check-flat-estimate` |
 | outline | 3:2 bounding box, L | 613.44 x 408.24 um (1.503), L-shaped die | `make floorplan-top`, floorplan check |
@@ -58,8 +58,8 @@ Closed:
 - Own checks, each seen to fail on a bad input: equivalence of the final netlist to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load and flat timing across the hierarchy.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check reports it:
-- Top timing: setup misses by 134 ps on the register-file write path, the scatter and the BIST compare; hold in the shift mode misses in the register-port crossing, whose shift constraints do not bound it yet; removal of the core reset synchronizer in shift.
-- Top routing: 525 router markers, 519 of them where the inner-edge pins meet the cut-out quarter (the floorplan now leaves the spacing they need) and one short at the mouth of P1's channel.
+- Top timing: placed setup misses by 172.7 ps, led by the top BIST engine's fail flags (one compare across 28 macros in both hubs), then the register file and the register-port read hold; the routed top missed by 134 ps; hold in the shift mode misses in the register-port crossing, whose shift constraints do not bound it yet; removal of the core reset synchronizer in shift.
+- Top routing: 261 router markers after twelve passes of a clean rebuild, 94 of them shorts, and a global-route overflow of 4,463; the first routed top had 525, most where the inner-edge pins met the cut-out quarter.
 - Top electrical: `test_mode` has no buffer tree in the routed layout, and 13 input ports have no buffer.
 - Clock insertion (673.6 ps) and skew (200.2 ps) across the hierarchy miss their budgets on estimated top parasitics: the top's own sinks spread from 476 to 674 ps and the partition clock pins from 264 to 301 ps. The flat-timing check itself needs the top's extracted parasitics, which extraction refuses while the top has shorts.
 - The top gates 87% of its registers, so the whole block gates about 94% against 95%; the register file's write decode is the largest ungated group.
