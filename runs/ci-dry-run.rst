@@ -3,7 +3,7 @@ CI dry run from a clean clone
 
 ``.ci/run`` ran in a fresh clone of main, with an empty home folder and the locked limits beside it, as CI runs it.
 It installed Python and pytest, then ran ``make ci``: the model and own-check tests, lock, design, bench, coverage and mutants at both levels beside both flows at full size, early sign-off on each placed DEF, and the flow checks, equivalence, scan shift and four-state reset checks.
-It ended with exit 0 after 81 minutes, on the commit that caps the top's detailed routing at twelve passes.
+It ended with exit 0 after 81 minutes, on commit ``eb7a3e9``, which caps the top's detailed routing at twelve passes.
 
 A first attempt was stopped after 35 minutes for two causes.
 The top's placement rule named the database and the DEF as two targets of one recipe, so the parallel make ran placement twice at once into the same files; the rule is now a grouped target.

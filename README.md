@@ -13,7 +13,7 @@ The picture is the top after routing, drawn by `make picture-top`; [doc/images/p
 
 **Not signed off.**
 The partition `deconv_phase` gives SIGNOFF PASS in a whole run of the sign-off command; the top is routed but misses timing, leaves router markers and has not had a whole run.
-The partition's figures come from the layout of commit `fdeb043` (its RTL is unchanged since) with the bench of commit `31442d4`; the top's from the layout of commit `538af34`.
+The partition's figures come from the layout of commit `fdeb043` (its RTL is unchanged since) with the bench of commit `31442d4`; the top's from the clean rebuild of commit `eb7a3e9` in the CI dry run (runs/ci-dry-run.rst), and the sign-off timing of the first routed top from commit `538af34`.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
 
