@@ -167,7 +167,7 @@ test: $(TEST_TARGETS)
 PHASE_CHECK_FROM ?= 7_route
 
 test-phase: $(PHASE_DIR)/$(PHASE_CHECK_FROM).odb
-	$(call phase_stage,flow/phase/check.tcl,check,slow fast,SOURCE=$(PHASE_CHECK_FROM))
+	$(call phase_stage,flow/common/check.tcl,check,slow fast,SOURCE=$(PHASE_CHECK_FROM) SHIFT_SDC=$(PHASE_SHIFT_SDC))
 	@grep -E '^[a-z_]+ +(pass|FAIL)|passed, ' $(PHASE_DIR)/logs/check.log
 
 # picture of the last stage, drawn from DEF

@@ -152,7 +152,7 @@ test-top: $(PHASE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(TOP_DIR)/$(TOP_CHECK
 		--lef $(CELL_LEFS) $(MACRO_LEFS) $(TOP_PHASE_LEF) --settings $(wildcard flow/top/*.tcl) \
 		--limits signoff/$(TOP).limits.toml
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
-	$(call top_stage,flow/top/check.tcl,check,slow fast,SOURCE=$(TOP_CHECK_FROM) SHIFT_SDC=$(TOP_SHIFT_SDC))
+	$(call top_stage,flow/common/check.tcl,check,slow fast,SOURCE=$(TOP_CHECK_FROM) SHIFT_SDC=$(TOP_SHIFT_SDC))
 	@grep -E '^[a-z_]+ +(pass|FAIL)|passed, ' $(TOP_DIR)/logs/check.log
 
 CLEAN_DIRS += $(TOP_DIR)

@@ -1,28 +1,15 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
 import json
 import pathlib
 import re
 import sys
 
+from power_reports import Refused, changed_inputs
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LOADS = {"full": "test=workload", "half": "test=half", "idle": "test=idle"}
 CELL_PARTS = ("clock", "sequential", "combinational")
-
-
-class Refused(Exception):
-    pass
-
-
-def changed_inputs(report):
-    """Inputs of the run that differ from the files in the work tree now."""
-    changed = []
-    for name, digest in report.get("inputs", {}).items():
-        path = ROOT / name
-        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
-            changed.append(name)
-    return changed
 
 
 def bench_figures(path):

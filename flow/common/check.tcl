@@ -121,7 +121,7 @@ foreach side {max min} name {setup_slack hold_slack} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set listed [pending $name]
     result $name [expr {$slack >= 0 || $listed}] \
-        [format "worst %.1f ps%s" $slack [expr {$listed ? ", listed as pending" : ""}]]
+        [format "worst %.1f ps%s" $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
 }
 
 # constraints of the shift mode, on the same layout
