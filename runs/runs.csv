@@ -20,3 +20,5 @@ ci-dry-run,2026-12-21,phase,7_route,11.4,0,9.2,,0,,,clean clone; .ci/run exit 0 
 ci-dry-run,2026-12-21,top,4_place,-172.7,,4.1,,,,,worst top mem_bist fail flags
 ci-dry-run,2026-12-21,top,6_groute,-248.4,,3.9,4463,,,,hold repair only at global route
 ci-dry-run,2026-12-21,top,7_route,-95.9,,1.9,,261,,,router stopped after twelve passes; 94 shorts
+top-trial,2026-12-21,top,4_place,-31.7,-1214,-204,,,77607,12148,first top on the 138 x 181 um partition; partition clock pins given -340 ps, which counted the insertion twice (see top-first-pass)
+top-trial,2026-12-21,top,5_groute,-122.0,-3368,,3104,,,,P1 results to hub B scatter; 148% at the mouth of the P1/P2 channel; box 1.654:1, not 3:2
