@@ -324,6 +324,7 @@ Register-port crossing
    The register-port side registers ``csr_req`` and, for a new transfer, holds the address, write flag and data in registers and raises a forwarded request level.
    The request crosses into ``clk`` through ``sync_2ff``; the held fields are a qualified crossing, stable from two ``csr_clk`` cycles before the request rises until after it falls.
    The core side performs the access on the rising edge of the synchronized request, and raises a completion level that it holds while the request stays high.
+   Inside the core the access takes three cycles: the access cycle, in which the register file registers the read word; a cycle in which it decodes a write into one strobe per register and copies the word; and the write itself, while the register port takes the read word and the completion rises. The decode, the spread of a word to the 864 parameter flops and the way back to the register port each have a cycle of their own.
    The completion returns through ``sync_2ff`` into ``csr_clk`` and raises ``csr_ack``.
    ``csr_ack`` then stays high until ``csr_req`` is low; the forwarded request falls, and the side accepts no new request until the synchronized completion has been low for four consecutive ``csr_clk`` cycles after that.
    The wait covers a core reset that cleared the completion early: the core can still see the old request, perform it again and raise the completion, and that late completion must not acknowledge the next transfer.
@@ -341,6 +342,7 @@ Scan and test
 Memory BIST
    One ``mem_bist`` engine per partition and one at the top run a March C- test (10 operations a word, backgrounds of all zeros and all ones) on every macro of their level in parallel, at the core clock.
    A fail flag is set for a macro whose read data differs from the expected word in any read.
+   Each read word is first reduced to two registered flags, all ones and any one, beside its macro; the next cycle compares them with the expected background and sets the fail flag, so neither the expected value nor the flags, which may stand far from the macros, meet 64 read bits of every macro in one cycle.
 
 Clock gating
    Each partition has a root gate, open while a tile, weight write, parameter write, BIST or result is in flight, and one gate per lane, open while the lane takes part in a pass or holds a result.
@@ -425,7 +427,7 @@ On the left edge, from the top down beside P0, stand the register port (``csr_cl
 
 A partition is about 132 x 192 um.
 Its width is set by three pairs of weight macros with an 8 um pin channel between the two macros of a pair.
-Four partition widths, two 12 um channels and the 18 um passage on each half set the width of the top's box, and 3:2 then fixes the partition height; at that height the standard cells fill 60% of the free area, within two points of the 62% starting figure.
+Four partition widths, two 12 um channels and the 18 um passage on each half set the width of the top's box, and 3:2 then fixes the partition height; at that height the standard cells fill 60% of the free area, within three points of the 62% starting figure. The size does not follow the cell area, so the floorplan stage stops the flow once an RTL change moves the utilization more than three points.
 Its twelve weight macros stand at the north and south edges in pairs that face each other across a pin channel, each lane next to its own three, and every signal pin is on the east edge, the tile and result pins in the middle.
 The standard-cell area is sized at 62% utilization of what remains after the macros and their 2 um keep-outs.
 

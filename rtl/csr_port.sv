@@ -40,6 +40,7 @@ module csr_port (
   logic        request_core;
   logic        request_core_seen;
   logic        request_rise;
+  logic        access_done;
   logic [31:0] read_hold;
 
   // register-port side
@@ -156,15 +157,19 @@ module csr_port (
 
   // a core reset clears request_core_seen, so a request still high after the
   // reset is performed again
+  // the register file registers the read word in the access cycle, so the completion
+  // and the read hold follow one cycle after the access
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       request_core_seen <= 1'b0;
       reg_access <= 1'b0;
+      access_done <= 1'b0;
       completion <= 1'b0;
     end else begin
       request_core_seen <= request_core;
       reg_access <= request_rise;
-      completion <= reg_access | (completion & request_core);
+      access_done <= reg_access;
+      completion <= access_done | (completion & request_core);
     end
   end
 
@@ -179,7 +184,7 @@ module csr_port (
   // no reset, so that a core reset cannot change the word while the register
   // port is still taking it
   always_ff @(posedge clk) begin
-    if (reg_access)
+    if (access_done)
       read_hold <= reg_rdata;
   end
 

@@ -33,7 +33,12 @@ module mem_bist #(
   logic                    checking;
   logic                    check_one;
   logic                    check_final;
+  logic [MACROS-1:0]       all_ones;
+  logic [MACROS-1:0]       any_one;
   logic [MACROS-1:0]       mismatch;
+  logic                    compared;
+  logic                    compared_one;
+  logic                    compared_final;
   logic                    accepted;
 
   // march c- elements
@@ -109,10 +114,34 @@ module mem_bist #(
   assign check_final = checking & check_last[READ_LATENCY-1];
 
   // compare
-  always_comb begin
-    for (int m = 0; m < MACROS; m++)
-      mismatch[m] = mem_rdata[64*m +: 64] != {64{check_one}};
+  // each macro's word is reduced to all-ones and any-one flags, registered beside the
+  // macro, so that neither the expected value nor the fail flags, which may stand far
+  // from the macros, reach the 64 bits of every macro within one cycle
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      for (int m = 0; m < MACROS; m++) begin
+        all_ones[m] <= &mem_rdata[64*m +: 64];
+        any_one[m] <= |mem_rdata[64*m +: 64];
+      end
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
+      compared_final <= 1'b0;
+    end else begin
+      compared <= checking;
+      compared_final <= check_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking)
+      compared_one <= check_one;
+  end
+
+  assign mismatch = compared_one ? ~all_ones : any_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,9 +153,9 @@ module mem_bist #(
       done <= 1'b0;
       fail <= '0;
     end else begin
-      if (checking)
+      if (compared)
         fail <= fail | mismatch;
-      if (check_final) begin
+      if (compared_final) begin
         active <= 1'b0;
         done <= 1'b1;
       end

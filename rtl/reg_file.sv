@@ -58,18 +58,47 @@ module reg_file (
   logic        cfg_running;
   logic [4:0]  cfg_index;
 
-  logic        write_access;
+  logic        layer_write;
+  logic        height_write;
   logic        ctrl_write;
+  logic [15:0] bias_write;
+  logic [15:0] quant_write;
+  logic [31:0] write_data;
+  logic [31:0] read_data;
   logic        accept_start;
   logic        accept_bist;
   logic        bist_complete;
 
   // access decode
+  // a write is decoded into one strobe per register and its word is copied, both in
+  // the cycle after the access, so that the decode and the spread to the 864 parameter
+  // flops each have a cycle of their own
 
-  assign write_access = reg_access & reg_write;
-  assign ctrl_write = write_access && reg_addr == ADDR_CTRL;
-  assign accept_start = ctrl_write & reg_wdata[0] & ~busy & ~bist_busy;
-  assign accept_bist = ctrl_write & ~reg_wdata[0] & reg_wdata[2] & ~busy & ~bist_busy;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      layer_write <= 1'b0;
+      height_write <= 1'b0;
+      ctrl_write <= 1'b0;
+      bias_write <= '0;
+      quant_write <= '0;
+    end else begin
+      layer_write <= reg_access && reg_write && reg_addr == ADDR_LAYER;
+      height_write <= reg_access && reg_write && reg_addr == ADDR_HEIGHT;
+      ctrl_write <= reg_access && reg_write && reg_addr == ADDR_CTRL;
+      for (int k = 0; k < 16; k++) begin
+        bias_write[k] <= reg_access && reg_write && reg_addr == {PAGE_BIAS, 4'(k)};
+        quant_write[k] <= reg_access && reg_write && reg_addr == {PAGE_QUANT, 4'(k)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_access)
+      write_data <= reg_wdata;
+  end
+
+  assign accept_start = ctrl_write & write_data[0] & ~busy & ~bist_busy;
+  assign accept_bist = ctrl_write & ~write_data[0] & write_data[2] & ~busy & ~bist_busy;
 
   // layer registers
 
@@ -78,35 +107,35 @@ module reg_file (
       layer_c_minus1 <= '0;
       layer_k_minus1 <= '0;
       layer_relu <= 1'b0;
-    end else if (write_access && reg_addr == ADDR_LAYER) begin
-      layer_c_minus1 <= reg_wdata[4:0];
-      layer_k_minus1 <= reg_wdata[11:8];
-      layer_relu <= reg_wdata[16];
+    end else if (layer_write) begin
+      layer_c_minus1 <= write_data[4:0];
+      layer_k_minus1 <= write_data[11:8];
+      layer_relu <= write_data[16];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       height <= '0;
-    else if (write_access && reg_addr == ADDR_HEIGHT)
-      height <= reg_wdata[11:0];
+    else if (height_write)
+      height <= write_data[11:0];
   end
 
   for (genvar k = 0; k < 16; k++) begin : g_channel
     always_ff @(posedge clk) begin
       if (!core_rst_n)
         bias[k] <= '0;
-      else if (write_access && reg_addr == {PAGE_BIAS, 4'(k)})
-        bias[k] <= reg_wdata;
+      else if (bias_write[k])
+        bias[k] <= write_data;
     end
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         scale[k] <= '0;
         shift[k] <= '0;
-      end else if (write_access && reg_addr == {PAGE_QUANT, 4'(k)}) begin
-        scale[k] <= reg_wdata[15:0];
-        shift[k] <= reg_wdata[21:16];
+      end else if (quant_write[k]) begin
+        scale[k] <= write_data[15:0];
+        shift[k] <= write_data[21:16];
       end
     end
   end
@@ -141,7 +170,7 @@ module reg_file (
       run_relu <= 1'b0;
       run_height <= 12'd1;
     end else if (accept_start) begin
-      run_load_weights <= reg_wdata[1];
+      run_load_weights <= write_data[1];
       run_c_minus1 <= layer_c_minus1;
       run_k_minus1 <= layer_k_minus1;
       run_relu <= layer_relu;
@@ -242,26 +271,33 @@ module reg_file (
   end
 
   // read data
+  // the word is registered here in the access cycle and taken by the register port one
+  // cycle later, so the selection and the way back to the port each have a cycle
 
   always_comb begin
-    reg_rdata = '0;
+    read_data = '0;
     case (reg_addr)
-      ADDR_ID: reg_rdata = BLOCK_ID;
-      ADDR_STATUS: reg_rdata = {27'd0, |fail_map, bist_finished, bist_busy, done, busy};
-      ADDR_LAYER: reg_rdata = {15'd0, layer_relu, 4'd0, layer_k_minus1, 3'd0, layer_c_minus1};
-      ADDR_HEIGHT: reg_rdata = {20'd0, height};
-      ADDR_BIST_FAIL0: reg_rdata = fail_map[31:0];
-      ADDR_BIST_FAIL1: reg_rdata = fail_map[63:32];
-      ADDR_BIST_FAIL2: reg_rdata = {20'd0, fail_map[75:64]};
-      ADDR_PERF_RUN: reg_rdata = perf_run;
-      ADDR_PERF_ACTIVE: reg_rdata = perf_active;
+      ADDR_ID: read_data = BLOCK_ID;
+      ADDR_STATUS: read_data = {27'd0, |fail_map, bist_finished, bist_busy, done, busy};
+      ADDR_LAYER: read_data = {15'd0, layer_relu, 4'd0, layer_k_minus1, 3'd0, layer_c_minus1};
+      ADDR_HEIGHT: read_data = {20'd0, height};
+      ADDR_BIST_FAIL0: read_data = fail_map[31:0];
+      ADDR_BIST_FAIL1: read_data = fail_map[63:32];
+      ADDR_BIST_FAIL2: read_data = {20'd0, fail_map[75:64]};
+      ADDR_PERF_RUN: read_data = perf_run;
+      ADDR_PERF_ACTIVE: read_data = perf_active;
       default: begin
         if (reg_addr[11:4] == PAGE_BIAS)
-          reg_rdata = bias[reg_addr[3:0]];
+          read_data = bias[reg_addr[3:0]];
         else if (reg_addr[11:4] == PAGE_QUANT)
-          reg_rdata = {10'd0, shift[reg_addr[3:0]], scale[reg_addr[3:0]]};
+          read_data = {10'd0, shift[reg_addr[3:0]], scale[reg_addr[3:0]]};
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_access)
+      reg_rdata <= read_data;
   end
 
 endmodule
