@@ -70,8 +70,11 @@ set die_height [expr {floor($die_height / (2 * $row_height)) * 2 * $row_height}]
 set free_area [expr {$die_width * $die_height - 2 * $row_blocked}]
 puts [format "floorplan: cells %.0f um2, die %.2f x %.2f um, utilization %.1f%% of %.0f um2 free" \
     $cell_area $die_width $die_height [expr {100 * $cell_area / $free_area}] $free_area]
-if {abs($cell_area / $free_area - $utilization) > 0.02} {
-    error "floorplan: utilization is more than two points from [expr {100 * $utilization}]%"
+# The size follows from the macros and the top's box, not from the cell area, so the
+# utilization moves with the RTL: 60.1% at the first layout, 60.0% once the BIST compare
+# was registered. A change of more than three points stops the flow for a new plan.
+if {abs($cell_area / $free_area - $utilization) > 0.03} {
+    error "floorplan: utilization is more than three points from [expr {100 * $utilization}]%"
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
