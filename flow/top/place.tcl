@@ -6,6 +6,7 @@ source [file dirname [info script]]/../../scripts/scan_chains.tcl
 set density 0.60
 set keepout 2.0
 set band 24.0
+set mouth_length 48.0
 set reach 3
 set passage 18.0
 set entry_size 60.0
@@ -101,14 +102,19 @@ foreach inst $phases {
     set y_min [expr {max($low - $margin, 0)}]
     set y_max [expr {$high + $margin}]
 
-    # A partition whose pins face a channel gets its band at the channel's mouth, because
-    # the channel is full with the partition's own wires.
+    # A partition whose pins face a channel gets its band beyond the channel's mouth,
+    # because the channel is full with the partition's own wires. The band runs east along
+    # the mouth, twice as long, so that its registers and their wires spread out of the
+    # mouth instead of packing it: in the first routed tops, a band one band wide at the
+    # mouth held about 400 registers and 1,000 repair buffers, and the router's shorts.
     foreach other $phases {
         set other_box [$other getBBox]
         if {$other ne $inst && [$other_box xMin] >= [$box xMax] && [$other_box xMin] < $x_max + round($keepout * $dbu)
                 && [$other_box yMax] > $low && [$other_box yMin] < $high} {
             set y_min [expr {[$box yMax] + round($keepout * $dbu)}]
             set y_max [expr {$y_min + $margin}]
+            set x_min [expr {[$other_box xMin] + round($keepout * $dbu)}]
+            set x_max [expr {$x_min + round($mouth_length * $dbu)}]
         }
     }
     set name "interface_[$inst getName]"
@@ -182,6 +188,10 @@ puts "place: $flags BIST fail flags at their memories"
 # first placement, which orders the chains
 global_placement -density $density
 source [file dirname [info script]]/stitch.tcl
+
+# A buffer behind every input pin keeps the pin's load to one cell, also where a
+# synchronous reset puts a gate between the pin and its capture flop.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # placement with the chains and timing
 flow_hook place
