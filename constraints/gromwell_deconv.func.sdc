@@ -67,10 +67,19 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports csr_rst_n]
 set_false_path -hold -from [get_ports csr_rst_n]
 
 # clock crossings
-# The forwarded request enters the core through a two-flop synchronizer, and the held
-# address, write flag and data are stable for two register-port cycles before it rises,
-# so these paths need only a bound on their delay, one core period.
+# The forwarded request enters the core through a two-flop synchronizer, bounded to one
+# core period.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+# The held address, write flag and data load only while the port is idle and a request
+# is taken only after an idle cycle, so they are stable two register-port cycles (8 ns)
+# before the forwarded request rises, and the core takes them two synchronizer stages
+# later. Their bound is half a register-port period, well inside that lead; they run from
+# the register-port pins on the left edge to the core side of the port.
+set_max_delay 2000 -ignore_clock_latency -from [get_pins {u_csr_port.held_*/CLK}] -to [get_clocks clk]
+# Chain 7 starts on the register-port flops, so scan_in[7], timed against the core clock,
+# reaches a register-port flop's scan input, which takes it only in shift. It keeps the
+# same bound.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[7]}] -to [get_clocks csr_clk]
 # no hold check on that asynchronous crossing
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 # The completion returns through a two-flop synchronizer, and the read word is held in
