@@ -60,7 +60,7 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
 		-lib $(TOP_ABSTRACT)/$(PHASE)_SS.lib -clock_gate $(TOP_CLOCK_GATE))
 
 # layout stages
-TOP_FLOW_FILES = flow/common/load.tcl flow/common/report.tcl flow/common/threshold.tcl $(TOP_SDC) \
+TOP_FLOW_FILES = flow/common/load.tcl flow/common/report.tcl flow/common/threshold.tcl flow/top/straps.tcl $(TOP_SDC) \
 	$(TOP_PHASE_LEF) $(TOP_PHASE_LIBS) $(wildcard $(PNR_HOOKS)/*.tcl)
 TOP_FLOW_VALUES = --value "$(PNR_VERSION)" --value "$(PLATFORM_DIR)"
 

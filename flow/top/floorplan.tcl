@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/straps.tcl
 
 # settings
 set channel 12.0
@@ -147,7 +148,7 @@ place_columns $output_banks $hub_x $hub_y 4 [expr {[llength $output_banks] / 2}]
 # placer puts a pin of a polygon die onto the bounding box and not onto an inner edge.
 set pin_length 0.384
 set notch_gap 0.096
-proc place_row {names layer start step edge side {gap 0.0}} {
+proc place_row {names layer start step edge side {gap 0.0} {avoid {}}} {
     global pin_length block dbu
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set width [$tech_layer getWidth]
@@ -161,6 +162,13 @@ proc place_row {names layer start step edge side {gap 0.0}} {
             lassign [[$block findTrackGrid $tech_layer] getGridPatternY 0] origin count step_dbu
         }
         set track [expr {$origin + round(($position * $dbu - $origin) / double($step_dbu)) * $step_dbu}]
+        foreach span $avoid {
+            lassign $span low high
+            if {$track >= $low * $dbu && $track <= $high * $dbu} {
+                set position [expr {$position + ceil(($high - $position) / $step) * $step}]
+                set track [expr {$origin + round(($position * $dbu - $origin) / double($step_dbu)) * $step_dbu}]
+            }
+        }
         set edge_dbu [expr {round(($side eq "west" ? $edge + $gap : $edge - $gap) * $dbu)}]
         set length [expr {round($pin_length * $dbu)}]
         set half [expr {$width / 2}]
@@ -202,9 +210,13 @@ place_row {clk rst_n} M6 [expr {$notch_y + 2.0}] 2.0 $notch_x east $notch_gap
 set input_stream [concat in_valid in_ready [bus in_data 256]]
 set step [pitch [expr {$die_height - $notch_y - 10.0}] [llength $input_stream] 0.064]
 place_row $input_stream M6 [expr {$notch_y + 8.0}] $step $notch_x east $notch_gap
+# The output stream's M5 pins keep clear of the M7 straps, whose via stacks reach the
+# rail just below the inner edge (two spacing markers on the first clean route).
 set output_stream [concat out_valid out_ready out_last [bus out_data 256]]
-set step [pitch [expr {$outer_x - $notch_x - 8.0}] [llength $output_stream] 0.048]
-place_row $output_stream M5 [expr {$notch_x + 6.0}] $step $notch_y north $notch_gap
+set spans [strap_spans $notch_x $outer_x 0.4]
+set blocked [expr {[llength $spans] * ($strap_width + 0.8)}]
+set step [pitch [expr {$outer_x - $notch_x - 8.0 - $blocked}] [llength $output_stream] 0.048]
+place_row $output_stream M5 [expr {$notch_x + 6.0}] $step $notch_y north $notch_gap $spans
 
 # Routes cannot cross a partition east to west, so the channels beside P1 keep rows only
 # near the channel above it. A buffer tree with branches on both sides of P1 or P2 would

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/load.tcl
+source [file dirname [info script]]/straps.tcl
 
 load_stage $::env(RESULTS)/2_scan.odb
 set block [ord::get_db_block]
@@ -20,7 +21,8 @@ set wide 1.6
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width $wide -spacing $pair_gap -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch - ($pair_gap + $wide) / 2}]
 add_pdn_stripe -grid core -layer M9 -width $wide -spacing $pair_gap -pitch $mesh_pitch \

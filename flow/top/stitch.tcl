@@ -15,6 +15,9 @@ set margin [expr {round(5.0 * $dbu)}]
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# The nearest flop is taken among those whose straight line to the point crosses no
+# partition: one across P2 from P1's pins was placed east of P2, and the router then
+# crossed P2 with the hop.
 proc nearest_flop {point} {
     global block scan_flop taken
     lassign $point x y
@@ -23,7 +26,9 @@ proc nearest_flop {point} {
         if {[[$inst getMaster] getName] ne $scan_flop || [dict exists $taken $inst]} continue
         lassign [$inst getLocation] flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+        if {($best eq "" || $distance < [lindex $best 0]) && ![crosses_phase [list $flop_x $flop_y] $point]} {
+            set best [list $distance $inst]
+        }
     }
     dict set taken [lindex $best 1] 1
     return [lindex $best 1]
