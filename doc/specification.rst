@@ -347,6 +347,7 @@ Memory BIST
 Clock gating
    Each partition has a root gate, open while a tile, weight write, parameter write, BIST or result is in flight, and one gate per lane, open while the lane takes part in a pass or holds a result.
    In the top, registers with a common enable sit behind gates that synthesis infers.
+   Synthesis infers none for a register whose synchronous reset is its outer choice, or whose enable comes from an input port, so the register file's groups (layer and run words, each channel's bias, scale and shift, the BIST fail map, the performance counters) and the two entries of the input queue have gates of their own in the RTL.
    With no input, no pass runs and every partition's root gate is closed, and no macro is enabled.
 
 Verification plan

@@ -129,6 +129,7 @@ module gromwell_deconv (
   reg_file u_reg_file (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
+    .test_enable      (scan_en),
     .reg_access       (reg_access),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

@@ -70,6 +70,7 @@ module input_path (
   line_buffer u_line_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),

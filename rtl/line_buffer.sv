@@ -1,6 +1,7 @@
 module line_buffer (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   input  logic in_valid,
   output logic in_ready,
@@ -32,6 +33,7 @@ module line_buffer (
   // input queue
   // two entries let the registered in_ready take a beat in every cycle.
   logic [255:0] entry_data [2];
+  logic [1:0] entry_clk;
   logic [1:0] entry_weight;
   logic write_ptr;
   logic read_ptr;
@@ -74,10 +76,29 @@ module line_buffer (
   assign head_data = entry_data[read_ptr];
   assign pop = write_go | weight_pop;
 
-  always_ff @(posedge clk) begin
+  // each entry loads behind a gate of its own; the enable comes from in_valid, which
+  // synthesis takes as too late for a gate that it would infer
+  clock_gate u_entry_gate0 (
+    .clk         (clk),
+    .enable      ((accept & ~write_ptr) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk[0])
+  );
+
+  clock_gate u_entry_gate1 (
+    .clk         (clk),
+    .enable      ((accept & write_ptr) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk[1])
+  );
+
+  always_ff @(posedge entry_clk[0]) begin
     if (accept & ~write_ptr) begin
       entry_data[0] <= in_data;
     end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
     if (accept & write_ptr) begin
       entry_data[1] <= in_data;
     end

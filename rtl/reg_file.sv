@@ -1,6 +1,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic        reg_access,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -66,6 +67,10 @@ module reg_file (
   logic [31:0] write_data;
   logic [31:0] read_data;
   logic        accept_start;
+  logic        layer_clk;
+  logic [15:0] channel_clk;
+  logic        fail_clk;
+  logic        perf_clk;
   logic        accept_bist;
   logic        bist_complete;
 
@@ -100,9 +105,34 @@ module reg_file (
   assign accept_start = ctrl_write & write_data[0] & ~busy & ~bist_busy;
   assign accept_bist = ctrl_write & ~write_data[0] & write_data[2] & ~busy & ~bist_busy;
 
+  // clock gates
+  // the register file's words load a few times a layer, so each group sits behind a
+  // gate of its own, held open in reset as every gate is
+
+  clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_write | height_write | accept_start | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (layer_clk)
+  );
+
+  clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (accept_bist | bist_complete | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (fail_clk)
+  );
+
+  clock_gate u_perf_gate (
+    .clk         (clk),
+    .enable      (accept_start | busy | pass_active_q | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (perf_clk)
+  );
+
   // layer registers
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layer_clk) begin
     if (!core_rst_n) begin
       layer_c_minus1 <= '0;
       layer_k_minus1 <= '0;
@@ -114,7 +144,7 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layer_clk) begin
     if (!core_rst_n)
       height <= '0;
     else if (height_write)
@@ -122,14 +152,21 @@ module reg_file (
   end
 
   for (genvar k = 0; k < 16; k++) begin : g_channel
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bias_write[k] | quant_write[k] | ~core_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (channel_clk[k])
+    );
+
+    always_ff @(posedge channel_clk[k]) begin
       if (!core_rst_n)
         bias[k] <= '0;
       else if (bias_write[k])
         bias[k] <= write_data;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge channel_clk[k]) begin
       if (!core_rst_n) begin
         scale[k] <= '0;
         shift[k] <= '0;
@@ -162,7 +199,7 @@ module reg_file (
       run_start <= accept_start;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layer_clk) begin
     if (!core_rst_n) begin
       run_load_weights <= 1'b0;
       run_c_minus1 <= '0;
@@ -228,19 +265,25 @@ module reg_file (
       bist_busy <= 1'b0;
       bist_finished <= 1'b0;
       bist_armed <= '0;
-      fail_map <= '0;
     end else if (accept_bist) begin
       bist_busy <= 1'b1;
       bist_finished <= 1'b0;
       bist_armed <= '0;
-      fail_map <= '0;
     end else if (bist_complete) begin
       bist_busy <= 1'b0;
       bist_finished <= 1'b1;
-      fail_map <= bist_fail;
     end else if (bist_busy) begin
       bist_armed <= bist_armed | ~bist_done;
     end
+  end
+
+  always_ff @(posedge fail_clk) begin
+    if (!core_rst_n)
+      fail_map <= '0;
+    else if (accept_bist)
+      fail_map <= '0;
+    else if (bist_complete)
+      fail_map <= bist_fail;
   end
 
   // performance counters
@@ -252,7 +295,7 @@ module reg_file (
       pass_active_q <= pass_active;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge perf_clk) begin
     if (!core_rst_n)
       perf_run <= '0;
     else if (accept_start)
@@ -261,7 +304,7 @@ module reg_file (
       perf_run <= perf_run + 32'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge perf_clk) begin
     if (!core_rst_n)
       perf_active <= '0;
     else if (accept_start)
