@@ -18,12 +18,12 @@ export CTS_ARGS
 
 all: phase
 
-# synthesis, for either level: $(call synthesize,TOP,FILES,SDC,NETLIST,OPTIONS)
+# synthesis, for either level: $(call synthesize,TOP,FILES,SDC,NETLIST,OPTIONS[,DONT_USE])
 define synthesize
 	mkdir -p $(dir $(4))
 	printf '%s\n' $(2) > $(dir $(4))files.f
 	@echo "synthesis of $(1), log in $(dir $(4))synth.log"
-	@LIB_FILES="$(LIBS_SLOW)" $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -files $(dir $(4))files.f \
+	@DONT_USE="$(if $(6),$(6),$(DONT_USE))" LIB_FILES="$(LIBS_SLOW)" $(SYNTH) $(SYNTH_SCRIPT) -top $(1) -files $(dir $(4))files.f \
 		-sdc $(3) -out $(4) $(5) > $(dir $(4))synth.log 2>&1 \
 		|| (tail -20 $(dir $(4))synth.log; false)
 endef

@@ -31,15 +31,16 @@ define top_stage
 		|| (tail -30 $(TOP_DIR)/logs/$(2).log; false)
 endef
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top picture-top test-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top picture-top test-top
 
-top: synth-top floorplan-top place-top cts-top groute-top route-top final-top picture-top
+top: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top picture-top
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/3_pdn.odb
 place-top: $(TOP_DIR)/4_place.odb
 cts-top: $(TOP_DIR)/5_cts.odb
 groute-top: $(TOP_DIR)/6_groute.odb $(TOP_DIR)/reports/passage.png
 route-top: $(TOP_DIR)/7_route.odb
+eco-top: $(TOP_DIR)/8_eco.odb
 final-top: $(TOP_FINAL_DIR)/$(TOP).gds
 picture-top: $(TOP_DIR)/top.png
 
@@ -47,17 +48,18 @@ picture-top: $(TOP_DIR)/top.png
 # timed. The reset synchronizers need the flop with an asynchronous reset, and registers
 # that share an enable go behind inferred clock gates.
 TOP_CLOCK_GATE = ICGx1_ASAP7_75t_L
-$(TOP_SYNTH_DIR)/inputs.sha: DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
-$(TOP_NETLIST): DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
+# A target-specific list would reach the partition's stages too, as prerequisites of the
+# top's, and change their stamps; the top's list is a variable of its own.
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
 
 $(TOP_SYNTH_DIR)/inputs.sha: $(TOP_ABSTRACT)/$(PHASE)_SS.lib FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_ABSTRACT)/$(PHASE)_SS.lib \
-		--value "$(SYNTH_VERSION)" --value "$(TOP_RTL)" --value "$(DONT_USE)" --value "$(LIBS_SLOW)" \
+		--value "$(SYNTH_VERSION)" --value "$(TOP_RTL)" --value "$(TOP_DONT_USE)" --value "$(LIBS_SLOW)" \
 		--value "$(TOP_CLOCK_GATE)"
 
 $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,-blackbox $(PHASE) \
-		-lib $(TOP_ABSTRACT)/$(PHASE)_SS.lib -clock_gate $(TOP_CLOCK_GATE))
+		-lib $(TOP_ABSTRACT)/$(PHASE)_SS.lib -clock_gate $(TOP_CLOCK_GATE),$(TOP_DONT_USE))
 
 # layout stages
 TOP_FLOW_FILES = flow/common/load.tcl flow/common/report.tcl flow/common/threshold.tcl flow/top/straps.tcl $(TOP_SDC) \
@@ -111,12 +113,19 @@ $(TOP_DIR)/7_route.sha: $(TOP_DIR)/6_groute.odb FORCE
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.sha
 	$(call top_stage,flow/top/route.tcl,7_route,slow fast)
 
+# The last setup misses are repaired on the routed database, with its parasitics.
+$(TOP_DIR)/8_eco.sha: $(TOP_DIR)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/top/eco.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
+
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.sha
+	$(call top_stage,flow/top/eco.tcl,8_eco,slow fast)
+
 # hand-off: routed DEF, netlist and parasitics, and the GDS with the partition's merged in
-$(TOP_FINAL_DIR)/$(TOP).def: $(TOP_DIR)/7_route.odb
+$(TOP_FINAL_DIR)/$(TOP).def: $(TOP_DIR)/8_eco.odb
 	mkdir -p $(@D)
-	cp $(TOP_DIR)/7_route.def $@
-	cp $(TOP_DIR)/7_route.v $(@D)/$(TOP).v
-	if [ -f $(TOP_DIR)/7_route.spef ]; then cp $(TOP_DIR)/7_route.spef $(@D)/$(TOP).spef; fi
+	cp $(TOP_DIR)/8_eco.def $@
+	cp $(TOP_DIR)/8_eco.v $(@D)/$(TOP).v
+	if [ -f $(TOP_DIR)/8_eco.spef ]; then cp $(TOP_DIR)/8_eco.spef $(@D)/$(TOP).spef; fi
 
 $(TOP_FINAL_NETLIST): $(TOP_FINAL_DIR)/$(TOP).def ;
 
@@ -142,7 +151,7 @@ $(TOP_DIR)/reports/passage.png: $(TOP_DIR)/6_groute.odb scripts/congestion_map.p
 # Floorplan and scan targets of both levels and the check's own test, then the flow's
 # checks on the last stage that CI reaches.
 TEST_TARGETS += test-top
-TOP_CHECK_FROM ?= 7_route
+TOP_CHECK_FROM ?= 8_eco
 
 test-top: $(PHASE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(TOP_DIR)/$(TOP_CHECK_FROM).odb
 	$(PYTHON) scripts/check_floorplan.py --level phase --def $(PHASE_DIR)/4_place.def \

@@ -36,7 +36,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         return $found
     }]
 }
-set routed [string match *_route $::env(SOURCE)]
+set routed [expr {[string match *_route $::env(SOURCE)] || [string match *_eco $::env(SOURCE)]}]
 set tree [expr {$::env(SOURCE) ni {1_floorplan 2_scan 3_pdn 4_place}}]
 load_stage $::env(RESULTS)/$::env(SOURCE).odb $tree
 if {$tree} {
@@ -46,14 +46,22 @@ result constraints_match [expr {![llength $unmatched]}] [join $unmatched "; "]
 
 # unconstrained endpoints, unclocked registers and loops
 if {$routed && [file exists $::env(RESULTS)/$::env(SOURCE).spef]} {
-    read_spef $::env(RESULTS)/$::env(SOURCE).spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS)/$::env(SOURCE).spef
+    }
 } else {
     estimate_parasitics -placement
 }
 with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-result constrained [expr {[string trim $text] eq ""}] [string range [string trim $text] 0 400]
+# the timer's own notes are not findings; every other line is
+set findings {}
+foreach line [split $text \n] {
+    if {![string match {\[INFO *} [string trim $line]]} { lappend findings $line }
+}
+set findings [join $findings \n]
+result constrained [expr {[string trim $findings] eq ""}] [string range [string trim $findings] 0 400]
 
 # macros inside the core, apart and in an allowed orientation
 set block [ord::get_db_block]

@@ -6,8 +6,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 flow_hook route
-# The markers left at the inner-edge pins do not fall after the first dozen passes, and
-# each later pass takes two minutes, so the router stops there; what is left is listed.
+# A route that has not converged after a dozen passes is stopped there, and what is
+# left stands in the router's report.
 detailed_route -output_drc $::env(REPORTS)/7_route.drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer M7 -droute_end_iter 12 -verbose 1
 
@@ -30,7 +30,9 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     estimate_parasitics -placement
 } else {
     write_spef $::env(RESULTS)/7_route.spef
-    read_spef $::env(RESULTS)/7_route.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS)/7_route.spef
+    }
 }
 report_stage 7_route
 report_clock_skew > $::env(REPORTS)/7_route.skew.rpt
