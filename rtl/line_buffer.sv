@@ -31,12 +31,14 @@ module line_buffer (
 );
 
   // input queue
-  // two entries let the registered in_ready take a beat in every cycle.
+  // two entries let the registered in_ready take a beat in every cycle. The head always
+  // stands in entry 0, so the macros' write data comes straight from its flops.
   logic [255:0] entry_data [2];
   logic [1:0] entry_clk;
   logic [1:0] entry_weight;
-  logic write_ptr;
-  logic read_ptr;
+  logic [1:0] entry_load;
+  logic shift_up;
+  logic beat_weight;
   logic [1:0] count;
   logic [1:0] count_next;
   logic ready_q;
@@ -71,35 +73,43 @@ module line_buffer (
   assign accept = in_valid & in_ready;
   assign in_ready = ready_q & rst_n;
   assign head_valid = count != 2'd0;
-  assign head_weight = head_valid & entry_weight[read_ptr];
-  assign head_pixel = head_valid & ~entry_weight[read_ptr];
-  assign head_data = entry_data[read_ptr];
+  assign head_weight = head_valid & entry_weight[0];
+  assign head_pixel = head_valid & ~entry_weight[0];
+  assign head_data = entry_data[0];
   assign pop = write_go | weight_pop;
+
+  // in_ready is high only with at most one entry full, so a beat is accepted into
+  // entry 0 when the queue is or becomes empty, and into entry 1 behind a head that
+  // stays; entry 1 moves up when the head leaves a full queue
+  assign shift_up = pop & (count == 2'd2);
+  assign entry_load[0] = shift_up | (accept & ((count == 2'd0) | pop));
+  assign entry_load[1] = accept & (count == 2'd1) & ~pop;
+  assign beat_weight = weights_left != 11'd0;
 
   // each entry loads behind a gate of its own; the enable comes from in_valid, which
   // synthesis takes as too late for a gate that it would infer
   clock_gate u_entry_gate0 (
     .clk         (clk),
-    .enable      ((accept & ~write_ptr) | ~rst_n),
+    .enable      (entry_load[0] | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (entry_clk[0])
   );
 
   clock_gate u_entry_gate1 (
     .clk         (clk),
-    .enable      ((accept & write_ptr) | ~rst_n),
+    .enable      (entry_load[1] | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (entry_clk[1])
   );
 
   always_ff @(posedge entry_clk[0]) begin
-    if (accept & ~write_ptr) begin
-      entry_data[0] <= in_data;
+    if (entry_load[0]) begin
+      entry_data[0] <= shift_up ? entry_data[1] : in_data;
     end
   end
 
   always_ff @(posedge entry_clk[1]) begin
-    if (accept & write_ptr) begin
+    if (entry_load[1]) begin
       entry_data[1] <= in_data;
     end
   end
@@ -121,8 +131,6 @@ module line_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_weight <= 2'b00;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
       count <= 2'd0;
       ready_q <= 1'b0;
       open_q <= 1'b0;
@@ -133,12 +141,11 @@ module line_buffer (
       count <= count_next;
       open_q <= open_next;
       ready_q <= open_next & (count_next != 2'd2);
-      if (accept) begin
-        entry_weight[write_ptr] <= weights_left != 11'd0;
-        write_ptr <= ~write_ptr;
+      if (entry_load[0]) begin
+        entry_weight[0] <= shift_up ? entry_weight[1] : beat_weight;
       end
-      if (pop) begin
-        read_ptr <= ~read_ptr;
+      if (entry_load[1]) begin
+        entry_weight[1] <= beat_weight;
       end
       if (run_begin) begin
         weights_left <= weight_beats;
