@@ -3,7 +3,7 @@ source [file dirname [info script]]/../common/report.tcl
 
 # settings
 set setup_margin 5
-set hold_margin 0
+set hold_margin 3
 
 # The routed database with its extracted parasitics, at both corners.
 load_stage $::env(RESULTS)/7_route.odb 1
@@ -13,11 +13,12 @@ foreach corner $::env(CORNERS) {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Setup repair on the routed paths. The last misses sit behind hold buffers in front of
-# macro pins, so repair may resize and move cells but must leave hold as it is.
+# Setup and then hold repair on the routed paths. The last misses sit behind hold
+# buffers in front of macro pins, so each repair keeps the other's margin.
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
