@@ -380,6 +380,8 @@ The top-level testbench plays a case into the ports, checks every output beat ag
      - register-port reset with a write held across it, then an access in the first cycle after it ends
    * - ``test=bist``
      - memory BIST on every macro through the register port; a core reset during BIST followed by a weight reload and a run
+   * - ``test=bist_fault``
+     - two BIST runs on macro models with a faulty bit at address 255 (``+sram_fault=1``), which the first test finds in its r1 elements and the second only in its last read, and each must set every fail flag
    * - ``test=slow_core``
      - core clock at 10 ns, slower than the register port: back-to-back accesses and a sweep of core resets across a transfer, which needs the quiet wait of the register-port crossing
 

@@ -661,12 +661,15 @@ module gromwell_tb;
     status_expect('1, '0, "STATUS after a write");
 
     // a repeated START is ignored, and the next layer is written while the run is busy
+    // HEIGHT is also written ahead of LAYER, so the new height is already in place at the
+    // LAYER write, which must not reach the run either
     load_setup("odd_k16");
     load_beats("odd_k16");
     program_layer();
     start_run();
     csr_write_word(ADDR_CTRL, CTRL_START | CTRL_LOAD_WEIGHTS);
     load_setup("odd_k5");
+    csr_write_word(ADDR_HEIGHT, setup[7]);
     program_layer();
     finish_run();
 
@@ -908,7 +911,8 @@ module gromwell_tb;
     csr_expect(ADDR_ID, ID_VALUE, "ID after leaving test mode");
   endtask
 
-  task automatic wait_bist(input longint begin_cycle, output longint length);
+  // with faulty macros every one of the 76 fail flags is expected high
+  task automatic wait_bist(input longint begin_cycle, output longint length, input bit faulty = 1'b0);
     logic [31:0] status;
     int polls;
     polls = 0;
@@ -920,10 +924,12 @@ module gromwell_tb;
     end while (!(status & STATUS_BIST_DONE));
     length = cycle - begin_cycle;
     $display("BIST done within %0d cycles", length);
-    if (status & (STATUS_BIST_BUSY | STATUS_BIST_FAIL | STATUS_BUSY)) fail($sformatf("STATUS is 0x%02h after BIST", status));
-    csr_expect(ADDR_BIST_FAIL0, '0, "BIST_FAIL0");
-    csr_expect(ADDR_BIST_FAIL1, '0, "BIST_FAIL1");
-    csr_expect(ADDR_BIST_FAIL2, '0, "BIST_FAIL2");
+    if (length < 10 * 256) fail($sformatf("BIST_DONE high %0d cycles after BIST_START, before the 2560 operations of March C-", length));
+    if ((status & (STATUS_BIST_BUSY | STATUS_BIST_FAIL | STATUS_BUSY)) !== (faulty ? STATUS_BIST_FAIL : '0))
+      fail($sformatf("STATUS is 0x%02h after BIST%s", status, faulty ? " on faulty macros" : ""));
+    csr_expect(ADDR_BIST_FAIL0, faulty ? '1 : '0, "BIST_FAIL0");
+    csr_expect(ADDR_BIST_FAIL1, faulty ? '1 : '0, "BIST_FAIL1");
+    csr_expect(ADDR_BIST_FAIL2, faulty ? 32'h0000_0FFF : '0, "BIST_FAIL2");
   endtask
 
   task automatic test_bist();
@@ -979,6 +985,24 @@ module gromwell_tb;
     if (first_length > second_length + 200) fail("BIST_START during BIST restarted it");
   endtask
 
+  // with +sram_fault=1 every macro model has a faulty bit, which the first BIST finds in its
+  // r1 elements and the second only in its last read, so both must report every macro
+  task automatic test_bist_fault();
+    longint begin_cycle;
+    longint length;
+    watchdog_cycles = 30000;
+    if (!$test$plusargs("sram_fault")) fail("test=bist_fault needs +sram_fault=1");
+    for (int round = 1; round <= 2; round++) begin
+      begin_cycle = cycle;
+      csr_write_word(ADDR_CTRL, CTRL_BIST_START);
+
+      // no faulty read comes before cycle 1280 of the test, well after this read
+      status_expect(STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, STATUS_BIST_BUSY,
+                    $sformatf("STATUS after BIST_START %0d", round));
+      wait_bist(begin_cycle, length, 1'b1);
+    end
+  endtask
+
   // a core clock below the register clock keeps the completion high for several csr_clk cycles
   // after the request falls, so the next transfer must wait for it to fall
   task automatic test_slow_core();
@@ -1011,6 +1035,7 @@ module gromwell_tb;
       "reset_core": test_reset_core();
       "reset_csr": test_reset_csr();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "slow_core": test_slow_core();
       default: fail({"unknown test ", test_name});
     endcase

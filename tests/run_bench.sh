@@ -20,6 +20,7 @@ runs=(
   "+test=reset_core"
   "+test=reset_csr"
   "+test=bist"
+  "+test=bist_fault +sram_fault=1"
   "+test=slow_core +core_period_ns=10"
 )
 
