@@ -89,3 +89,46 @@ Rows R1 to R9 come from the first review and S1 to S6 from the second.
      - medium
      - An odd height ends with a band of two output rows (256 beats) with ``out_last`` on its final beat, and no input row is awaited beyond the frame.
      - bench run ``test=odd``; model tests at odd heights
+
+Mutation survivors
+------------------
+
+The sign-off mutation check draws 30 mutants from all of the logic and 20 from the control logic at each level.
+Mutants that hid a BIST failure or sampled the run height outside ``START`` were caught once ``test=bist_fault`` and the mid-run ``HEIGHT`` write of ``test=odd`` were added.
+The survivors below change no port of the block with fault-free macros, except where the row says otherwise.
+The sign-off command's own prover tries none of them, because it cannot model the arrays that the RTL writes at run-time addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level, number
+     - Mutant
+     - Why no port shows it
+   * - partition 100, 105
+     - a lane's clock-gate enable held at 1
+     - The lane is clocked in every cycle; every register that a port depends on loads only under its own enable or restarts on the first channel of a pass, so only power changes.
+   * - top 1
+     - an output-bank read issued in every cycle of the other band set
+     - A scatter write to the same bank keeps the address and the write enable, and the extra read data lands in a register that no beat selects.
+   * - top 12
+     - reset value of one partition's registered BIST done flag inverted
+     - The flag is read only while BIST runs, which starts long after the reset value has been replaced.
+   * - top 16
+     - a lane clock gate's test enable inverted
+     - The gate is held open in the functional mode, as for partition 100.
+   * - top 20
+     - bit 29 of one staging word stuck at 1 on its write
+     - The sign-off netlist does not carry it: the mutated net drives nothing. Applied to the RTL by hand, ``test=workload`` and ``test=half`` catch it (``make check-mutant-stand-in``).
+   * - top 23
+     - one write address bit of P1's lane-mask array inverted, so one row keeps its power-up value
+     - The sign-off bench powers up to all ones, which unmasks only lanes at or above K, and the output stream forces those channels to zero. From a random power-up ``test=workload`` catches it.
+   * - top 24
+     - the registered last-band flag of the output stream inverted while no beat issues
+     - The flag is read only in the cycle right after an issue, when it has just been loaded.
+   * - top 91
+     - reset value of the line buffer's write row inverted in one bit
+     - ``CTRL.START`` clears the row before any pixel is written.
+   * - top 93
+     - the scatter's bank address loaded when no result is valid
+     - Column and group change only with a valid result, and results are at least four cycles apart, so the address loaded one cycle early is the same.

@@ -131,5 +131,15 @@ check-scan-phase-broken: $(PHASE_FINAL_NETLIST) $(PHASE_CHAINS) $(SIM_MODELS)
 test-checks:
 	$(PYTHON) -m pytest -q tests/test_checks.py
 
-TEST_TARGETS += equiv-phase check-scan-phase check-xreset
+# A mutant that the sign-off mutation check draws but does not carry into its mutated
+# netlist is applied to the RTL here, and the bench must catch it; on the unchanged copy
+# the same check must fail.
+.PHONY: check-mutant-stand-in check-mutant-stand-in-unmutated
+check-mutant-stand-in:
+	$(PYTHON) scripts/check_mutant_stand_in.py --out $(CHECKS_DIR)/mutant_stand_in
+
+check-mutant-stand-in-unmutated:
+	! $(PYTHON) scripts/check_mutant_stand_in.py --out $(CHECKS_DIR)/mutant_stand_in_unmutated --unmutated
+
+TEST_TARGETS += equiv-phase check-scan-phase check-xreset check-mutant-stand-in
 CLEAN_DIRS += $(CHECKS_DIR)
