@@ -22,3 +22,11 @@ ci-dry-run,2026-12-21,top,6_groute,-248.4,,3.9,4463,,,,hold repair only at globa
 ci-dry-run,2026-12-21,top,7_route,-95.9,,1.9,,261,,,router stopped after twelve passes; 94 shorts
 top-trial,2026-12-21,top,4_place,-31.7,-1214,-204,,,77607,12148,first top on the 138 x 181 um partition; partition clock pins given -340 ps, which counted the insertion twice (see top-first-pass)
 top-trial,2026-12-21,top,5_groute,-122.0,-3368,,3104,,,,P1 results to hub B scatter; 148% at the mouth of the P1/P2 channel; box 1.654:1, not 3:2
+phase-second-pass,2026-12-21,phase,7_route,6.7,0,9.2,,0,66563,9368,registered BIST compare; placed +18.2 ps; clean rebuild of the partition
+top-second-pass-a,2026-12-21,top,6_groute,-173.4,-1714.5,7.7,165,,80180,12136,registered BIST compare and register-file write decode; P1 band run east along its channel's mouth; on the earlier partition views; placed -89.1 ps
+top-second-pass-b,2026-12-21,top,7_route,-62.1,-79.1,8.3,1144,2,77767,,placed -31.9 ps; worst scan_in[7] into a register-port flop under the crossing bound; 2 markers at output pins beside the grid's via stacks
+top-second-pass-c,2026-12-21,top,7_route,-14.8,-30.9,2.9,,4,,,held fields and scan_in[7] bounded at 2 ns; placed -19.3 ps; 2 shorts across P2 from scan hops into P1 taken east of P2
+top-second-pass-d,2026-12-21,top,7_route,-36.3,-359.2,6.9,,0,,,output pins clear of the straps' via stacks; scan hops on the same side of every partition; no router marker
+top-second-pass-e,2026-12-21,top,7_route,-17.6,-44.0,0.7,,0,,,reset written into data and enable of the register file (not committed): synthesis still mapped the bits to flops with a synchronous reset and gated none more
+top-second-pass-f,2026-12-21,top,7_route,-35.2,-157.7,3.9,2121,0,79920,12409,register file and input queue behind RTL clock gates (top 93.7% gated); placed +35.9 ps; worst at line-buffer macro 9 behind hold buffers
+top-second-pass-g,2026-12-21,top,8_eco,5.1,0,8.7,1626,0,,,head of the input queue in entry 0 (placed +35.9 ps, routed -24.2 ps); ECO repairs setup then hold; flow checks 10 of 10
