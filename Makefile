@@ -1,4 +1,4 @@
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 
