@@ -385,6 +385,12 @@ The top-level testbench plays a case into the ports, checks every output beat ag
    * - ``test=slow_core``
      - core clock at 10 ns, slower than the register port: back-to-back accesses and a sweep of core resets across a transfer, which needs the quiet wait of the register-port crossing
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``53b96ef``, after the changes that the first full pass called for: the BIST compare registered beside each macro, the register file's write decode and read word each given a cycle, clock gates in the RTL for the register file's groups and the input queue, and the input queue's head kept in entry 0.
+A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
 Size and lane count
 -------------------
 
