@@ -17,6 +17,63 @@ lef = "build/phase/abstract/deconv_phase.lef"
 gds = "build/phase/final/deconv_phase.gds"
 lib = { slow = "build/phase/abstract/deconv_phase_SS.lib", typical = "build/phase/abstract/deconv_phase_TT.lib", fast = "build/phase/abstract/deconv_phase_FF.lib" }
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan, and the chains through the top and the four partitions are stitched after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch on csr_clk that hands chain 7 over from the register-port flops to the core's flops in shift"
+
+# register-port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.forward_request", "u_csr_port.completion"]
+reason = "the forwarded request enters clk and the completion returns to csr_clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.held_write", "u_csr_port.held_addr", "u_csr_port.held_wdata"]
+to = ["u_csr_port.reg_write", "u_csr_port.reg_addr", "u_csr_port.reg_wdata"]
+reason = "held from two csr_clk cycles before the forwarded request rises, and taken in clk on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.read_hold"]
+to = ["u_csr_port.csr_rdata"]
+reason = "held in the core from the access until the request falls, and taken in csr_clk under the synchronized completion"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_csr_port.u_core_running_sync.first_stage", "u_csr_port.u_core_running_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset releases through reset_sync in clk, and is seen in csr_clk through a second reset_sync that holds acknowledges off while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_csr_reset_sync.first_stage", "u_csr_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the register-port reset releases through reset_sync in csr_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_csr_port.u_core_running_sync.first_stage", "u_csr_port.u_core_running_sync.second_stage"]
+modes = ["func"]
+reason = "the synchronized core reset clears the register port's core-running synchronizer in csr_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once through the clear of its synchronizer's stages and is held for many cycles; every register behind the synchronizer has a synchronous reset (no ASAP7 scan flop has an asynchronous one) and takes it on the next edges, and the release is synchronous; the bench asserts both resets in mid-traffic (test=reset_core, test=reset_csr)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gromwell_deconv.func.sdc"]
