@@ -165,10 +165,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend names [$to getName]
     }
 
+    # The net from P3 keeps no port's name, or a netlist written from the layout would
+    # join it to the port.
     set tail [lindex $tails $chain]
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     $port disconnect
+    $net rename "scan_tail_$chain"
     set si [$tail findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
     $si connect $net
