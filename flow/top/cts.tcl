@@ -36,7 +36,51 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_cluste
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A memory is clocked from the core clock's free-running tree only: a branch behind a
+# clock gate would clock it only while that gate's registers load. For such a branch the
+# memory takes the net that feeds the gate instead, which stands near the same registers.
+proc free_running {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+proc free_source {net} {
+    set start $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {[free_running $start] ? $start : ""}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set feed [[$inst findITerm CLK] getNet]
+            return [expr {$feed ne "NULL" && [free_running $feed] ? $feed : ""}]
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
 set leaves {}
+set gated 0
 foreach net [$block getNets] {
     set driver ""
     set registers 0
@@ -47,9 +91,11 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves [list $net {*}[$driver getLocation]]
-    }
+    if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set source [free_source $net]
+    if {$source eq ""} continue
+    if {$source ne $net} { incr gated }
+    lappend leaves [list $source {*}[$driver getLocation]]
 }
 foreach entry $memories {
     lassign $entry inst original
@@ -62,7 +108,7 @@ foreach entry $memories {
     }
     [$inst findITerm clk] connect [expr {$best eq "" ? $original : [lindex $best 1]}]
 }
-puts "cts: [llength $memories] memories on [llength $leaves] register branches"
+puts "cts: [llength $memories] memories on [llength $leaves] register branches, $gated of them the feeds of clock gates"
 
 # port budgets against the tree
 set ::clock_tree_built 1
