@@ -30,3 +30,7 @@ top-second-pass-d,2026-12-21,top,7_route,-36.3,-359.2,6.9,,0,,,output pins clear
 top-second-pass-e,2026-12-21,top,7_route,-17.6,-44.0,0.7,,0,,,reset written into data and enable of the register file (not committed): synthesis still mapped the bits to flops with a synchronous reset and gated none more
 top-second-pass-f,2026-12-21,top,7_route,-35.2,-157.7,3.9,2121,0,79920,12409,register file and input queue behind RTL clock gates (top 93.7% gated); placed +35.9 ps; worst at line-buffer macro 9 behind hold buffers
 top-second-pass-g,2026-12-21,top,8_eco,5.1,0,8.7,1626,0,,,head of the input queue in entry 0 (placed +35.9 ps, routed -24.2 ps); ECO repairs setup then hold; flow checks 10 of 10
+top-second-pass-h,2026-12-21,top,8_eco,7.0,0,8.6,,0,80025,12145,memories clocked from the free-running tree or the feed of the nearest clock gate; scan_out nets renamed
+phase-signoff-2,2026-12-21,phase,signoff,8.1,0,8.9,,0,67044,9405,whole run: 27 of 28 checks pass; drop/VDD 0.620% against 0.6%
+top-signoff-1,2026-12-21,top,signoff,7.4,,8.4,,0,80025,12145,whole run on commit 4f0810d: timing passes in both modes at every corner; drop 6.59% VDD and 6.74% VSS against 1.8%; test_mode slew; scan_in pins rewired by the stitch
+ci-dry-run-2,2026-12-21,both,ci,,,,,,,,clean clone of 4f0810d with an empty home: .ci/run exit 0 in 28 minutes; same DEF files as the local build
