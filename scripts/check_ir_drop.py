@@ -23,7 +23,7 @@ def read_run(folder):
     power, ir = checks.get("power"), checks.get("ir")
     if not power or power.get("status") != "pass":
         raise Refused(f"the power check of {folder} did not pass ({power.get('status') if power else 'not run'})")
-    if not ir or ir.get("status") not in ("pass", "fail"):
+    if not ir or ir.get("status") not in ("pass", "fail", "open"):
         raise Refused(f"the ir check of {folder} gave no drop ({ir.get('status') if ir else 'not run'})")
     run = re.search(r" on the run (\S+), mode", next((item["text"] for item in power["items"] if item["name"] == "total"), ""))
     if not run or run.group(1) != "test=workload":

@@ -39,3 +39,15 @@ def test_top_fed_at_its_pins_fails(tmp_path):
     code, output = check("--partition", tmp_path / "case" / "deconv_phase-full", "--top", tmp_path / "case" / "gromwell_deconv-full")
     assert code != 0
     assert "the drop on VDD is not fed from the bumps (power.sources)" in output
+
+
+def test_drop_listed_as_pending_is_read(tmp_path):
+    # A miss on the pending list leaves the ir check open; its drop still counts.
+    shutil.copytree(CASE, tmp_path / "case")
+    report = tmp_path / "case" / "deconv_phase-full" / "report.json"
+    text = report.read_text()
+    assert '"status": "fail"' in text
+    report.write_text(text.replace('"status": "fail"', '"status": "open"'))
+    code, output = check("--partition", tmp_path / "case" / "deconv_phase-full", "--top", tmp_path / "case" / "gromwell_deconv-full")
+    assert "gave no drop" not in output
+    assert "VDD: 1.25 x (0.870% + 1.600%) = 3.088% (at most 3%) FAIL" in output
