@@ -93,206 +93,1088 @@ from_ns = "${load}_window_start_ns"
 to_ns = "${load}_window_end_ns"
 # bump feed points, written by flow/top/pdn.tcl into build/top/power_sources.toml
 sources.VDD = [
-    ["M9", 23.400, 25.000],
-    ["M9", 23.400, 31.000],
-    ["M9", 23.400, 119.000],
-    ["M9", 23.400, 125.000],
-    ["M9", 23.400, 131.000],
-    ["M9", 23.400, 219.000],
-    ["M9", 23.400, 225.000],
-    ["M9", 23.400, 231.000],
-    ["M9", 23.400, 319.000],
-    ["M9", 23.400, 325.000],
-    ["M9", 23.400, 331.000],
-    ["M9", 73.400, 69.000],
-    ["M9", 73.400, 75.000],
-    ["M9", 73.400, 81.000],
-    ["M9", 73.400, 169.000],
-    ["M9", 73.400, 175.000],
-    ["M9", 73.400, 181.000],
-    ["M9", 73.400, 269.000],
-    ["M9", 73.400, 275.000],
-    ["M9", 73.400, 281.000],
-    ["M9", 73.400, 369.000],
-    ["M9", 73.400, 375.000],
-    ["M9", 73.400, 381.000],
-    ["M9", 123.400, 25.000],
-    ["M9", 123.400, 31.000],
-    ["M9", 123.400, 119.000],
-    ["M9", 123.400, 125.000],
-    ["M9", 123.400, 131.000],
-    ["M9", 123.400, 219.000],
-    ["M9", 123.400, 225.000],
-    ["M9", 123.400, 231.000],
-    ["M9", 123.400, 319.000],
-    ["M9", 123.400, 325.000],
-    ["M9", 123.400, 331.000],
-    ["M9", 173.400, 69.000],
-    ["M9", 173.400, 75.000],
-    ["M9", 173.400, 81.000],
-    ["M9", 173.400, 169.000],
-    ["M9", 173.400, 175.000],
-    ["M9", 173.400, 181.000],
-    ["M9", 173.400, 269.000],
-    ["M9", 173.400, 275.000],
-    ["M9", 173.400, 281.000],
-    ["M9", 173.400, 369.000],
-    ["M9", 173.400, 375.000],
-    ["M9", 173.400, 381.000],
-    ["M9", 223.400, 25.000],
-    ["M9", 223.400, 31.000],
-    ["M9", 223.400, 119.000],
-    ["M9", 223.400, 125.000],
-    ["M9", 223.400, 131.000],
-    ["M9", 223.400, 219.000],
-    ["M9", 223.400, 225.000],
-    ["M9", 223.400, 231.000],
-    ["M9", 223.400, 319.000],
-    ["M9", 223.400, 325.000],
-    ["M9", 223.400, 331.000],
-    ["M9", 273.400, 69.000],
-    ["M9", 273.400, 75.000],
-    ["M9", 273.400, 81.000],
-    ["M9", 273.400, 169.000],
-    ["M9", 273.400, 175.000],
-    ["M9", 273.400, 181.000],
-    ["M9", 273.400, 269.000],
-    ["M9", 273.400, 275.000],
-    ["M9", 273.400, 281.000],
-    ["M9", 273.400, 369.000],
-    ["M9", 273.400, 375.000],
-    ["M9", 273.400, 381.000],
-    ["M9", 323.400, 25.000],
-    ["M9", 323.400, 31.000],
-    ["M9", 323.400, 119.000],
-    ["M9", 323.400, 125.000],
-    ["M9", 323.400, 131.000],
-    ["M9", 373.400, 69.000],
-    ["M9", 373.400, 75.000],
-    ["M9", 373.400, 81.000],
-    ["M9", 373.400, 169.000],
-    ["M9", 373.400, 175.000],
-    ["M9", 373.400, 181.000],
-    ["M9", 423.400, 25.000],
-    ["M9", 423.400, 31.000],
-    ["M9", 423.400, 119.000],
-    ["M9", 423.400, 125.000],
-    ["M9", 423.400, 131.000],
-    ["M9", 473.400, 69.000],
-    ["M9", 473.400, 75.000],
-    ["M9", 473.400, 81.000],
-    ["M9", 473.400, 169.000],
-    ["M9", 473.400, 175.000],
-    ["M9", 473.400, 181.000],
-    ["M9", 523.400, 25.000],
-    ["M9", 523.400, 31.000],
-    ["M9", 523.400, 119.000],
-    ["M9", 523.400, 125.000],
-    ["M9", 523.400, 131.000],
-    ["M9", 573.400, 69.000],
-    ["M9", 573.400, 75.000],
-    ["M9", 573.400, 81.000],
-    ["M9", 573.400, 169.000],
-    ["M9", 573.400, 175.000],
-    ["M9", 573.400, 181.000],
+    ["M9", 30.500, 19.000],
+    ["M9", 30.500, 22.000],
+    ["M9", 30.500, 25.000],
+    ["M9", 30.500, 28.000],
+    ["M9", 30.500, 31.000],
+    ["M9", 25.500, 19.000],
+    ["M9", 25.500, 22.000],
+    ["M9", 25.500, 25.000],
+    ["M9", 25.500, 28.000],
+    ["M9", 25.500, 31.000],
+    ["M9", 20.500, 19.000],
+    ["M9", 20.500, 22.000],
+    ["M9", 20.500, 25.000],
+    ["M9", 20.500, 28.000],
+    ["M9", 20.500, 31.000],
+    ["M9", 30.500, 119.000],
+    ["M9", 30.500, 122.000],
+    ["M9", 30.500, 125.000],
+    ["M9", 30.500, 128.000],
+    ["M9", 30.500, 131.000],
+    ["M9", 25.500, 119.000],
+    ["M9", 25.500, 122.000],
+    ["M9", 25.500, 125.000],
+    ["M9", 25.500, 128.000],
+    ["M9", 25.500, 131.000],
+    ["M9", 20.500, 119.000],
+    ["M9", 20.500, 122.000],
+    ["M9", 20.500, 125.000],
+    ["M9", 20.500, 128.000],
+    ["M9", 20.500, 131.000],
+    ["M9", 30.500, 219.000],
+    ["M9", 30.500, 222.000],
+    ["M9", 30.500, 225.000],
+    ["M9", 30.500, 228.000],
+    ["M9", 30.500, 231.000],
+    ["M9", 25.500, 219.000],
+    ["M9", 25.500, 222.000],
+    ["M9", 25.500, 225.000],
+    ["M9", 25.500, 228.000],
+    ["M9", 25.500, 231.000],
+    ["M9", 20.500, 219.000],
+    ["M9", 20.500, 222.000],
+    ["M9", 20.500, 225.000],
+    ["M9", 20.500, 228.000],
+    ["M9", 20.500, 231.000],
+    ["M9", 30.500, 319.000],
+    ["M9", 30.500, 322.000],
+    ["M9", 30.500, 325.000],
+    ["M9", 30.500, 328.000],
+    ["M9", 30.500, 331.000],
+    ["M9", 25.500, 319.000],
+    ["M9", 25.500, 322.000],
+    ["M9", 25.500, 325.000],
+    ["M9", 25.500, 328.000],
+    ["M9", 25.500, 331.000],
+    ["M9", 20.500, 319.000],
+    ["M9", 20.500, 322.000],
+    ["M9", 20.500, 325.000],
+    ["M9", 20.500, 328.000],
+    ["M9", 20.500, 331.000],
+    ["M9", 80.500, 69.000],
+    ["M9", 80.500, 72.000],
+    ["M9", 80.500, 75.000],
+    ["M9", 80.500, 78.000],
+    ["M9", 80.500, 81.000],
+    ["M9", 75.500, 69.000],
+    ["M9", 75.500, 72.000],
+    ["M9", 75.500, 75.000],
+    ["M9", 75.500, 78.000],
+    ["M9", 75.500, 81.000],
+    ["M9", 70.500, 69.000],
+    ["M9", 70.500, 72.000],
+    ["M9", 70.500, 75.000],
+    ["M9", 70.500, 78.000],
+    ["M9", 70.500, 81.000],
+    ["M9", 80.500, 169.000],
+    ["M9", 80.500, 172.000],
+    ["M9", 80.500, 175.000],
+    ["M9", 80.500, 178.000],
+    ["M9", 80.500, 181.000],
+    ["M9", 75.500, 169.000],
+    ["M9", 75.500, 172.000],
+    ["M9", 75.500, 175.000],
+    ["M9", 75.500, 178.000],
+    ["M9", 75.500, 181.000],
+    ["M9", 70.500, 169.000],
+    ["M9", 70.500, 172.000],
+    ["M9", 70.500, 175.000],
+    ["M9", 70.500, 178.000],
+    ["M9", 70.500, 181.000],
+    ["M9", 80.500, 269.000],
+    ["M9", 80.500, 272.000],
+    ["M9", 80.500, 275.000],
+    ["M9", 80.500, 278.000],
+    ["M9", 80.500, 281.000],
+    ["M9", 75.500, 269.000],
+    ["M9", 75.500, 272.000],
+    ["M9", 75.500, 275.000],
+    ["M9", 75.500, 278.000],
+    ["M9", 75.500, 281.000],
+    ["M9", 70.500, 269.000],
+    ["M9", 70.500, 272.000],
+    ["M9", 70.500, 275.000],
+    ["M9", 70.500, 278.000],
+    ["M9", 70.500, 281.000],
+    ["M9", 80.500, 369.000],
+    ["M9", 80.500, 372.000],
+    ["M9", 80.500, 375.000],
+    ["M9", 80.500, 378.000],
+    ["M9", 80.500, 381.000],
+    ["M9", 75.500, 369.000],
+    ["M9", 75.500, 372.000],
+    ["M9", 75.500, 375.000],
+    ["M9", 75.500, 378.000],
+    ["M9", 75.500, 381.000],
+    ["M9", 70.500, 369.000],
+    ["M9", 70.500, 372.000],
+    ["M9", 70.500, 375.000],
+    ["M9", 70.500, 378.000],
+    ["M9", 70.500, 381.000],
+    ["M9", 130.500, 19.000],
+    ["M9", 130.500, 22.000],
+    ["M9", 130.500, 25.000],
+    ["M9", 130.500, 28.000],
+    ["M9", 130.500, 31.000],
+    ["M9", 125.500, 19.000],
+    ["M9", 125.500, 22.000],
+    ["M9", 125.500, 25.000],
+    ["M9", 125.500, 28.000],
+    ["M9", 125.500, 31.000],
+    ["M9", 120.500, 19.000],
+    ["M9", 120.500, 22.000],
+    ["M9", 120.500, 25.000],
+    ["M9", 120.500, 28.000],
+    ["M9", 120.500, 31.000],
+    ["M9", 130.500, 119.000],
+    ["M9", 130.500, 122.000],
+    ["M9", 130.500, 125.000],
+    ["M9", 130.500, 128.000],
+    ["M9", 130.500, 131.000],
+    ["M9", 125.500, 119.000],
+    ["M9", 125.500, 122.000],
+    ["M9", 125.500, 125.000],
+    ["M9", 125.500, 128.000],
+    ["M9", 125.500, 131.000],
+    ["M9", 120.500, 119.000],
+    ["M9", 120.500, 122.000],
+    ["M9", 120.500, 125.000],
+    ["M9", 120.500, 128.000],
+    ["M9", 120.500, 131.000],
+    ["M9", 130.500, 219.000],
+    ["M9", 130.500, 222.000],
+    ["M9", 130.500, 225.000],
+    ["M9", 130.500, 228.000],
+    ["M9", 130.500, 231.000],
+    ["M9", 125.500, 219.000],
+    ["M9", 125.500, 222.000],
+    ["M9", 125.500, 225.000],
+    ["M9", 125.500, 228.000],
+    ["M9", 125.500, 231.000],
+    ["M9", 120.500, 219.000],
+    ["M9", 120.500, 222.000],
+    ["M9", 120.500, 225.000],
+    ["M9", 120.500, 228.000],
+    ["M9", 120.500, 231.000],
+    ["M9", 130.500, 319.000],
+    ["M9", 130.500, 322.000],
+    ["M9", 130.500, 325.000],
+    ["M9", 130.500, 328.000],
+    ["M9", 130.500, 331.000],
+    ["M9", 125.500, 319.000],
+    ["M9", 125.500, 322.000],
+    ["M9", 125.500, 325.000],
+    ["M9", 125.500, 328.000],
+    ["M9", 125.500, 331.000],
+    ["M9", 120.500, 319.000],
+    ["M9", 120.500, 322.000],
+    ["M9", 120.500, 325.000],
+    ["M9", 120.500, 328.000],
+    ["M9", 120.500, 331.000],
+    ["M9", 180.500, 69.000],
+    ["M9", 180.500, 72.000],
+    ["M9", 180.500, 75.000],
+    ["M9", 180.500, 78.000],
+    ["M9", 180.500, 81.000],
+    ["M9", 175.500, 69.000],
+    ["M9", 175.500, 72.000],
+    ["M9", 175.500, 75.000],
+    ["M9", 175.500, 78.000],
+    ["M9", 175.500, 81.000],
+    ["M9", 170.500, 69.000],
+    ["M9", 170.500, 72.000],
+    ["M9", 170.500, 75.000],
+    ["M9", 170.500, 78.000],
+    ["M9", 170.500, 81.000],
+    ["M9", 180.500, 169.000],
+    ["M9", 180.500, 172.000],
+    ["M9", 180.500, 175.000],
+    ["M9", 180.500, 178.000],
+    ["M9", 180.500, 181.000],
+    ["M9", 175.500, 169.000],
+    ["M9", 175.500, 172.000],
+    ["M9", 175.500, 175.000],
+    ["M9", 175.500, 178.000],
+    ["M9", 175.500, 181.000],
+    ["M9", 170.500, 169.000],
+    ["M9", 170.500, 172.000],
+    ["M9", 170.500, 175.000],
+    ["M9", 170.500, 178.000],
+    ["M9", 170.500, 181.000],
+    ["M9", 180.500, 269.000],
+    ["M9", 180.500, 272.000],
+    ["M9", 180.500, 275.000],
+    ["M9", 180.500, 278.000],
+    ["M9", 180.500, 281.000],
+    ["M9", 175.500, 269.000],
+    ["M9", 175.500, 272.000],
+    ["M9", 175.500, 275.000],
+    ["M9", 175.500, 278.000],
+    ["M9", 175.500, 281.000],
+    ["M9", 170.500, 269.000],
+    ["M9", 170.500, 272.000],
+    ["M9", 170.500, 275.000],
+    ["M9", 170.500, 278.000],
+    ["M9", 170.500, 281.000],
+    ["M9", 180.500, 369.000],
+    ["M9", 180.500, 372.000],
+    ["M9", 180.500, 375.000],
+    ["M9", 180.500, 378.000],
+    ["M9", 180.500, 381.000],
+    ["M9", 175.500, 369.000],
+    ["M9", 175.500, 372.000],
+    ["M9", 175.500, 375.000],
+    ["M9", 175.500, 378.000],
+    ["M9", 175.500, 381.000],
+    ["M9", 170.500, 369.000],
+    ["M9", 170.500, 372.000],
+    ["M9", 170.500, 375.000],
+    ["M9", 170.500, 378.000],
+    ["M9", 170.500, 381.000],
+    ["M9", 230.500, 19.000],
+    ["M9", 230.500, 22.000],
+    ["M9", 230.500, 25.000],
+    ["M9", 230.500, 28.000],
+    ["M9", 230.500, 31.000],
+    ["M9", 225.500, 19.000],
+    ["M9", 225.500, 22.000],
+    ["M9", 225.500, 25.000],
+    ["M9", 225.500, 28.000],
+    ["M9", 225.500, 31.000],
+    ["M9", 220.500, 19.000],
+    ["M9", 220.500, 22.000],
+    ["M9", 220.500, 25.000],
+    ["M9", 220.500, 28.000],
+    ["M9", 220.500, 31.000],
+    ["M9", 230.500, 119.000],
+    ["M9", 230.500, 122.000],
+    ["M9", 230.500, 125.000],
+    ["M9", 230.500, 128.000],
+    ["M9", 230.500, 131.000],
+    ["M9", 225.500, 119.000],
+    ["M9", 225.500, 122.000],
+    ["M9", 225.500, 125.000],
+    ["M9", 225.500, 128.000],
+    ["M9", 225.500, 131.000],
+    ["M9", 220.500, 119.000],
+    ["M9", 220.500, 122.000],
+    ["M9", 220.500, 125.000],
+    ["M9", 220.500, 128.000],
+    ["M9", 220.500, 131.000],
+    ["M9", 230.500, 219.000],
+    ["M9", 230.500, 222.000],
+    ["M9", 230.500, 225.000],
+    ["M9", 230.500, 228.000],
+    ["M9", 230.500, 231.000],
+    ["M9", 225.500, 219.000],
+    ["M9", 225.500, 222.000],
+    ["M9", 225.500, 225.000],
+    ["M9", 225.500, 228.000],
+    ["M9", 225.500, 231.000],
+    ["M9", 220.500, 219.000],
+    ["M9", 220.500, 222.000],
+    ["M9", 220.500, 225.000],
+    ["M9", 220.500, 228.000],
+    ["M9", 220.500, 231.000],
+    ["M9", 230.500, 319.000],
+    ["M9", 230.500, 322.000],
+    ["M9", 230.500, 325.000],
+    ["M9", 230.500, 328.000],
+    ["M9", 230.500, 331.000],
+    ["M9", 225.500, 319.000],
+    ["M9", 225.500, 322.000],
+    ["M9", 225.500, 325.000],
+    ["M9", 225.500, 328.000],
+    ["M9", 225.500, 331.000],
+    ["M9", 220.500, 319.000],
+    ["M9", 220.500, 322.000],
+    ["M9", 220.500, 325.000],
+    ["M9", 220.500, 328.000],
+    ["M9", 220.500, 331.000],
+    ["M9", 280.500, 69.000],
+    ["M9", 280.500, 72.000],
+    ["M9", 280.500, 75.000],
+    ["M9", 280.500, 78.000],
+    ["M9", 280.500, 81.000],
+    ["M9", 275.500, 69.000],
+    ["M9", 275.500, 72.000],
+    ["M9", 275.500, 75.000],
+    ["M9", 275.500, 78.000],
+    ["M9", 275.500, 81.000],
+    ["M9", 270.500, 69.000],
+    ["M9", 270.500, 72.000],
+    ["M9", 270.500, 75.000],
+    ["M9", 270.500, 78.000],
+    ["M9", 270.500, 81.000],
+    ["M9", 280.500, 169.000],
+    ["M9", 280.500, 172.000],
+    ["M9", 280.500, 175.000],
+    ["M9", 280.500, 178.000],
+    ["M9", 280.500, 181.000],
+    ["M9", 275.500, 169.000],
+    ["M9", 275.500, 172.000],
+    ["M9", 275.500, 175.000],
+    ["M9", 275.500, 178.000],
+    ["M9", 275.500, 181.000],
+    ["M9", 270.500, 169.000],
+    ["M9", 270.500, 172.000],
+    ["M9", 270.500, 175.000],
+    ["M9", 270.500, 178.000],
+    ["M9", 270.500, 181.000],
+    ["M9", 280.500, 269.000],
+    ["M9", 280.500, 272.000],
+    ["M9", 280.500, 275.000],
+    ["M9", 280.500, 278.000],
+    ["M9", 280.500, 281.000],
+    ["M9", 275.500, 269.000],
+    ["M9", 275.500, 272.000],
+    ["M9", 275.500, 275.000],
+    ["M9", 275.500, 278.000],
+    ["M9", 275.500, 281.000],
+    ["M9", 270.500, 269.000],
+    ["M9", 270.500, 272.000],
+    ["M9", 270.500, 275.000],
+    ["M9", 270.500, 278.000],
+    ["M9", 270.500, 281.000],
+    ["M9", 280.500, 369.000],
+    ["M9", 280.500, 372.000],
+    ["M9", 280.500, 375.000],
+    ["M9", 280.500, 378.000],
+    ["M9", 280.500, 381.000],
+    ["M9", 275.500, 369.000],
+    ["M9", 275.500, 372.000],
+    ["M9", 275.500, 375.000],
+    ["M9", 275.500, 378.000],
+    ["M9", 275.500, 381.000],
+    ["M9", 270.500, 369.000],
+    ["M9", 270.500, 372.000],
+    ["M9", 270.500, 375.000],
+    ["M9", 270.500, 378.000],
+    ["M9", 270.500, 381.000],
+    ["M9", 330.500, 19.000],
+    ["M9", 330.500, 22.000],
+    ["M9", 330.500, 25.000],
+    ["M9", 330.500, 28.000],
+    ["M9", 330.500, 31.000],
+    ["M9", 325.500, 19.000],
+    ["M9", 325.500, 22.000],
+    ["M9", 325.500, 25.000],
+    ["M9", 325.500, 28.000],
+    ["M9", 325.500, 31.000],
+    ["M9", 320.500, 19.000],
+    ["M9", 320.500, 22.000],
+    ["M9", 320.500, 25.000],
+    ["M9", 320.500, 28.000],
+    ["M9", 320.500, 31.000],
+    ["M9", 330.500, 119.000],
+    ["M9", 330.500, 122.000],
+    ["M9", 330.500, 125.000],
+    ["M9", 330.500, 128.000],
+    ["M9", 330.500, 131.000],
+    ["M9", 325.500, 119.000],
+    ["M9", 325.500, 122.000],
+    ["M9", 325.500, 125.000],
+    ["M9", 325.500, 128.000],
+    ["M9", 325.500, 131.000],
+    ["M9", 320.500, 119.000],
+    ["M9", 320.500, 122.000],
+    ["M9", 320.500, 125.000],
+    ["M9", 320.500, 128.000],
+    ["M9", 320.500, 131.000],
+    ["M9", 380.500, 69.000],
+    ["M9", 380.500, 72.000],
+    ["M9", 380.500, 75.000],
+    ["M9", 380.500, 78.000],
+    ["M9", 380.500, 81.000],
+    ["M9", 375.500, 69.000],
+    ["M9", 375.500, 72.000],
+    ["M9", 375.500, 75.000],
+    ["M9", 375.500, 78.000],
+    ["M9", 375.500, 81.000],
+    ["M9", 370.500, 69.000],
+    ["M9", 370.500, 72.000],
+    ["M9", 370.500, 75.000],
+    ["M9", 370.500, 78.000],
+    ["M9", 370.500, 81.000],
+    ["M9", 380.500, 169.000],
+    ["M9", 380.500, 172.000],
+    ["M9", 380.500, 175.000],
+    ["M9", 380.500, 178.000],
+    ["M9", 380.500, 181.000],
+    ["M9", 375.500, 169.000],
+    ["M9", 375.500, 172.000],
+    ["M9", 375.500, 175.000],
+    ["M9", 375.500, 178.000],
+    ["M9", 375.500, 181.000],
+    ["M9", 370.500, 169.000],
+    ["M9", 370.500, 172.000],
+    ["M9", 370.500, 175.000],
+    ["M9", 370.500, 178.000],
+    ["M9", 370.500, 181.000],
+    ["M9", 430.500, 19.000],
+    ["M9", 430.500, 22.000],
+    ["M9", 430.500, 25.000],
+    ["M9", 430.500, 28.000],
+    ["M9", 430.500, 31.000],
+    ["M9", 425.500, 19.000],
+    ["M9", 425.500, 22.000],
+    ["M9", 425.500, 25.000],
+    ["M9", 425.500, 28.000],
+    ["M9", 425.500, 31.000],
+    ["M9", 420.500, 19.000],
+    ["M9", 420.500, 22.000],
+    ["M9", 420.500, 25.000],
+    ["M9", 420.500, 28.000],
+    ["M9", 420.500, 31.000],
+    ["M9", 430.500, 119.000],
+    ["M9", 430.500, 122.000],
+    ["M9", 430.500, 125.000],
+    ["M9", 430.500, 128.000],
+    ["M9", 430.500, 131.000],
+    ["M9", 425.500, 119.000],
+    ["M9", 425.500, 122.000],
+    ["M9", 425.500, 125.000],
+    ["M9", 425.500, 128.000],
+    ["M9", 425.500, 131.000],
+    ["M9", 420.500, 119.000],
+    ["M9", 420.500, 122.000],
+    ["M9", 420.500, 125.000],
+    ["M9", 420.500, 128.000],
+    ["M9", 420.500, 131.000],
+    ["M9", 480.500, 69.000],
+    ["M9", 480.500, 72.000],
+    ["M9", 480.500, 75.000],
+    ["M9", 480.500, 78.000],
+    ["M9", 480.500, 81.000],
+    ["M9", 475.500, 69.000],
+    ["M9", 475.500, 72.000],
+    ["M9", 475.500, 75.000],
+    ["M9", 475.500, 78.000],
+    ["M9", 475.500, 81.000],
+    ["M9", 470.500, 69.000],
+    ["M9", 470.500, 72.000],
+    ["M9", 470.500, 75.000],
+    ["M9", 470.500, 78.000],
+    ["M9", 470.500, 81.000],
+    ["M9", 480.500, 169.000],
+    ["M9", 480.500, 172.000],
+    ["M9", 480.500, 175.000],
+    ["M9", 480.500, 178.000],
+    ["M9", 480.500, 181.000],
+    ["M9", 475.500, 169.000],
+    ["M9", 475.500, 172.000],
+    ["M9", 475.500, 175.000],
+    ["M9", 475.500, 178.000],
+    ["M9", 475.500, 181.000],
+    ["M9", 470.500, 169.000],
+    ["M9", 470.500, 172.000],
+    ["M9", 470.500, 175.000],
+    ["M9", 470.500, 178.000],
+    ["M9", 470.500, 181.000],
+    ["M9", 530.500, 19.000],
+    ["M9", 530.500, 22.000],
+    ["M9", 530.500, 25.000],
+    ["M9", 530.500, 28.000],
+    ["M9", 530.500, 31.000],
+    ["M9", 525.500, 19.000],
+    ["M9", 525.500, 22.000],
+    ["M9", 525.500, 25.000],
+    ["M9", 525.500, 28.000],
+    ["M9", 525.500, 31.000],
+    ["M9", 520.500, 19.000],
+    ["M9", 520.500, 22.000],
+    ["M9", 520.500, 25.000],
+    ["M9", 520.500, 28.000],
+    ["M9", 520.500, 31.000],
+    ["M9", 530.500, 119.000],
+    ["M9", 530.500, 122.000],
+    ["M9", 530.500, 125.000],
+    ["M9", 530.500, 128.000],
+    ["M9", 530.500, 131.000],
+    ["M9", 525.500, 119.000],
+    ["M9", 525.500, 122.000],
+    ["M9", 525.500, 125.000],
+    ["M9", 525.500, 128.000],
+    ["M9", 525.500, 131.000],
+    ["M9", 520.500, 119.000],
+    ["M9", 520.500, 122.000],
+    ["M9", 520.500, 125.000],
+    ["M9", 520.500, 128.000],
+    ["M9", 520.500, 131.000],
+    ["M9", 580.500, 69.000],
+    ["M9", 580.500, 72.000],
+    ["M9", 580.500, 75.000],
+    ["M9", 580.500, 78.000],
+    ["M9", 580.500, 81.000],
+    ["M9", 575.500, 69.000],
+    ["M9", 575.500, 72.000],
+    ["M9", 575.500, 75.000],
+    ["M9", 575.500, 78.000],
+    ["M9", 575.500, 81.000],
+    ["M9", 570.500, 69.000],
+    ["M9", 570.500, 72.000],
+    ["M9", 570.500, 75.000],
+    ["M9", 570.500, 78.000],
+    ["M9", 570.500, 81.000],
+    ["M9", 580.500, 169.000],
+    ["M9", 580.500, 172.000],
+    ["M9", 580.500, 175.000],
+    ["M9", 580.500, 178.000],
+    ["M9", 580.500, 181.000],
+    ["M9", 575.500, 169.000],
+    ["M9", 575.500, 172.000],
+    ["M9", 575.500, 175.000],
+    ["M9", 575.500, 178.000],
+    ["M9", 575.500, 181.000],
+    ["M9", 570.500, 169.000],
+    ["M9", 570.500, 172.000],
+    ["M9", 570.500, 175.000],
+    ["M9", 570.500, 178.000],
+    ["M9", 570.500, 181.000],
 ]
 sources.VSS = [
-    ["M9", 26.600, 69.000],
-    ["M9", 26.600, 75.000],
-    ["M9", 26.600, 81.000],
-    ["M9", 26.600, 169.000],
-    ["M9", 26.600, 175.000],
-    ["M9", 26.600, 181.000],
-    ["M9", 26.600, 269.000],
-    ["M9", 26.600, 275.000],
-    ["M9", 26.600, 281.000],
-    ["M9", 26.600, 369.000],
-    ["M9", 26.600, 375.000],
-    ["M9", 26.600, 381.000],
-    ["M9", 76.600, 31.000],
-    ["M9", 76.600, 119.000],
-    ["M9", 76.600, 125.000],
-    ["M9", 76.600, 131.000],
-    ["M9", 76.600, 219.000],
-    ["M9", 76.600, 225.000],
-    ["M9", 76.600, 231.000],
-    ["M9", 76.600, 319.000],
-    ["M9", 76.600, 325.000],
-    ["M9", 76.600, 331.000],
-    ["M9", 126.600, 69.000],
-    ["M9", 126.600, 75.000],
-    ["M9", 126.600, 81.000],
-    ["M9", 126.600, 169.000],
-    ["M9", 126.600, 175.000],
-    ["M9", 126.600, 181.000],
-    ["M9", 126.600, 269.000],
-    ["M9", 126.600, 275.000],
-    ["M9", 126.600, 281.000],
-    ["M9", 126.600, 369.000],
-    ["M9", 126.600, 375.000],
-    ["M9", 126.600, 381.000],
-    ["M9", 176.600, 31.000],
-    ["M9", 176.600, 119.000],
-    ["M9", 176.600, 125.000],
-    ["M9", 176.600, 131.000],
-    ["M9", 176.600, 219.000],
-    ["M9", 176.600, 225.000],
-    ["M9", 176.600, 231.000],
-    ["M9", 176.600, 319.000],
-    ["M9", 176.600, 325.000],
-    ["M9", 176.600, 331.000],
-    ["M9", 226.600, 69.000],
-    ["M9", 226.600, 75.000],
-    ["M9", 226.600, 81.000],
-    ["M9", 226.600, 169.000],
-    ["M9", 226.600, 175.000],
-    ["M9", 226.600, 181.000],
-    ["M9", 226.600, 269.000],
-    ["M9", 226.600, 275.000],
-    ["M9", 226.600, 281.000],
-    ["M9", 226.600, 369.000],
-    ["M9", 226.600, 375.000],
-    ["M9", 226.600, 381.000],
-    ["M9", 276.600, 31.000],
-    ["M9", 276.600, 119.000],
-    ["M9", 276.600, 125.000],
-    ["M9", 276.600, 131.000],
-    ["M9", 276.600, 219.000],
-    ["M9", 276.600, 225.000],
-    ["M9", 276.600, 231.000],
-    ["M9", 276.600, 319.000],
-    ["M9", 276.600, 325.000],
-    ["M9", 276.600, 331.000],
-    ["M9", 326.600, 69.000],
-    ["M9", 326.600, 75.000],
-    ["M9", 326.600, 81.000],
-    ["M9", 326.600, 169.000],
-    ["M9", 326.600, 175.000],
-    ["M9", 326.600, 181.000],
-    ["M9", 376.600, 31.000],
-    ["M9", 376.600, 119.000],
-    ["M9", 376.600, 125.000],
-    ["M9", 376.600, 131.000],
-    ["M9", 426.600, 69.000],
-    ["M9", 426.600, 75.000],
-    ["M9", 426.600, 81.000],
-    ["M9", 426.600, 169.000],
-    ["M9", 426.600, 175.000],
-    ["M9", 426.600, 181.000],
-    ["M9", 476.600, 31.000],
-    ["M9", 476.600, 119.000],
-    ["M9", 476.600, 125.000],
-    ["M9", 476.600, 131.000],
-    ["M9", 526.600, 69.000],
-    ["M9", 526.600, 75.000],
-    ["M9", 526.600, 81.000],
-    ["M9", 526.600, 169.000],
-    ["M9", 526.600, 175.000],
-    ["M9", 526.600, 181.000],
-    ["M9", 576.600, 31.000],
-    ["M9", 576.600, 119.000],
-    ["M9", 576.600, 125.000],
-    ["M9", 576.600, 131.000],
+    ["M9", 28.000, 69.000],
+    ["M9", 28.000, 72.000],
+    ["M9", 28.000, 75.000],
+    ["M9", 28.000, 78.000],
+    ["M9", 28.000, 81.000],
+    ["M9", 23.000, 69.000],
+    ["M9", 23.000, 72.000],
+    ["M9", 23.000, 75.000],
+    ["M9", 23.000, 78.000],
+    ["M9", 23.000, 81.000],
+    ["M9", 18.000, 69.000],
+    ["M9", 18.000, 72.000],
+    ["M9", 18.000, 75.000],
+    ["M9", 18.000, 78.000],
+    ["M9", 18.000, 81.000],
+    ["M9", 28.000, 169.000],
+    ["M9", 28.000, 172.000],
+    ["M9", 28.000, 175.000],
+    ["M9", 28.000, 178.000],
+    ["M9", 28.000, 181.000],
+    ["M9", 23.000, 169.000],
+    ["M9", 23.000, 172.000],
+    ["M9", 23.000, 175.000],
+    ["M9", 23.000, 178.000],
+    ["M9", 23.000, 181.000],
+    ["M9", 18.000, 169.000],
+    ["M9", 18.000, 172.000],
+    ["M9", 18.000, 175.000],
+    ["M9", 18.000, 178.000],
+    ["M9", 18.000, 181.000],
+    ["M9", 28.000, 269.000],
+    ["M9", 28.000, 272.000],
+    ["M9", 28.000, 275.000],
+    ["M9", 28.000, 278.000],
+    ["M9", 28.000, 281.000],
+    ["M9", 23.000, 269.000],
+    ["M9", 23.000, 272.000],
+    ["M9", 23.000, 275.000],
+    ["M9", 23.000, 278.000],
+    ["M9", 23.000, 281.000],
+    ["M9", 18.000, 269.000],
+    ["M9", 18.000, 272.000],
+    ["M9", 18.000, 275.000],
+    ["M9", 18.000, 278.000],
+    ["M9", 18.000, 281.000],
+    ["M9", 28.000, 369.000],
+    ["M9", 28.000, 372.000],
+    ["M9", 28.000, 375.000],
+    ["M9", 28.000, 378.000],
+    ["M9", 28.000, 381.000],
+    ["M9", 23.000, 369.000],
+    ["M9", 23.000, 372.000],
+    ["M9", 23.000, 375.000],
+    ["M9", 23.000, 378.000],
+    ["M9", 23.000, 381.000],
+    ["M9", 18.000, 369.000],
+    ["M9", 18.000, 372.000],
+    ["M9", 18.000, 375.000],
+    ["M9", 18.000, 378.000],
+    ["M9", 18.000, 381.000],
+    ["M9", 78.000, 19.000],
+    ["M9", 78.000, 22.000],
+    ["M9", 78.000, 25.000],
+    ["M9", 78.000, 28.000],
+    ["M9", 78.000, 31.000],
+    ["M9", 73.000, 19.000],
+    ["M9", 73.000, 22.000],
+    ["M9", 73.000, 25.000],
+    ["M9", 73.000, 28.000],
+    ["M9", 73.000, 31.000],
+    ["M9", 68.000, 19.000],
+    ["M9", 68.000, 22.000],
+    ["M9", 68.000, 25.000],
+    ["M9", 68.000, 28.000],
+    ["M9", 68.000, 31.000],
+    ["M9", 78.000, 119.000],
+    ["M9", 78.000, 122.000],
+    ["M9", 78.000, 125.000],
+    ["M9", 78.000, 128.000],
+    ["M9", 78.000, 131.000],
+    ["M9", 73.000, 119.000],
+    ["M9", 73.000, 122.000],
+    ["M9", 73.000, 125.000],
+    ["M9", 73.000, 128.000],
+    ["M9", 73.000, 131.000],
+    ["M9", 68.000, 119.000],
+    ["M9", 68.000, 122.000],
+    ["M9", 68.000, 125.000],
+    ["M9", 68.000, 128.000],
+    ["M9", 68.000, 131.000],
+    ["M9", 78.000, 219.000],
+    ["M9", 78.000, 222.000],
+    ["M9", 78.000, 225.000],
+    ["M9", 78.000, 228.000],
+    ["M9", 78.000, 231.000],
+    ["M9", 73.000, 219.000],
+    ["M9", 73.000, 222.000],
+    ["M9", 73.000, 225.000],
+    ["M9", 73.000, 228.000],
+    ["M9", 73.000, 231.000],
+    ["M9", 68.000, 219.000],
+    ["M9", 68.000, 222.000],
+    ["M9", 68.000, 225.000],
+    ["M9", 68.000, 228.000],
+    ["M9", 68.000, 231.000],
+    ["M9", 78.000, 319.000],
+    ["M9", 78.000, 322.000],
+    ["M9", 78.000, 325.000],
+    ["M9", 78.000, 328.000],
+    ["M9", 78.000, 331.000],
+    ["M9", 73.000, 319.000],
+    ["M9", 73.000, 322.000],
+    ["M9", 73.000, 325.000],
+    ["M9", 73.000, 328.000],
+    ["M9", 73.000, 331.000],
+    ["M9", 68.000, 319.000],
+    ["M9", 68.000, 322.000],
+    ["M9", 68.000, 325.000],
+    ["M9", 68.000, 328.000],
+    ["M9", 68.000, 331.000],
+    ["M9", 128.000, 69.000],
+    ["M9", 128.000, 72.000],
+    ["M9", 128.000, 75.000],
+    ["M9", 128.000, 78.000],
+    ["M9", 128.000, 81.000],
+    ["M9", 123.000, 69.000],
+    ["M9", 123.000, 72.000],
+    ["M9", 123.000, 75.000],
+    ["M9", 123.000, 78.000],
+    ["M9", 123.000, 81.000],
+    ["M9", 118.000, 69.000],
+    ["M9", 118.000, 72.000],
+    ["M9", 118.000, 75.000],
+    ["M9", 118.000, 78.000],
+    ["M9", 118.000, 81.000],
+    ["M9", 128.000, 169.000],
+    ["M9", 128.000, 172.000],
+    ["M9", 128.000, 175.000],
+    ["M9", 128.000, 178.000],
+    ["M9", 128.000, 181.000],
+    ["M9", 123.000, 169.000],
+    ["M9", 123.000, 172.000],
+    ["M9", 123.000, 175.000],
+    ["M9", 123.000, 178.000],
+    ["M9", 123.000, 181.000],
+    ["M9", 118.000, 169.000],
+    ["M9", 118.000, 172.000],
+    ["M9", 118.000, 175.000],
+    ["M9", 118.000, 178.000],
+    ["M9", 118.000, 181.000],
+    ["M9", 128.000, 269.000],
+    ["M9", 128.000, 272.000],
+    ["M9", 128.000, 275.000],
+    ["M9", 128.000, 278.000],
+    ["M9", 128.000, 281.000],
+    ["M9", 123.000, 269.000],
+    ["M9", 123.000, 272.000],
+    ["M9", 123.000, 275.000],
+    ["M9", 123.000, 278.000],
+    ["M9", 123.000, 281.000],
+    ["M9", 118.000, 269.000],
+    ["M9", 118.000, 272.000],
+    ["M9", 118.000, 275.000],
+    ["M9", 118.000, 278.000],
+    ["M9", 118.000, 281.000],
+    ["M9", 128.000, 369.000],
+    ["M9", 128.000, 372.000],
+    ["M9", 128.000, 375.000],
+    ["M9", 128.000, 378.000],
+    ["M9", 128.000, 381.000],
+    ["M9", 123.000, 369.000],
+    ["M9", 123.000, 372.000],
+    ["M9", 123.000, 375.000],
+    ["M9", 123.000, 378.000],
+    ["M9", 123.000, 381.000],
+    ["M9", 118.000, 369.000],
+    ["M9", 118.000, 372.000],
+    ["M9", 118.000, 375.000],
+    ["M9", 118.000, 378.000],
+    ["M9", 118.000, 381.000],
+    ["M9", 178.000, 19.000],
+    ["M9", 178.000, 22.000],
+    ["M9", 178.000, 25.000],
+    ["M9", 178.000, 28.000],
+    ["M9", 178.000, 31.000],
+    ["M9", 173.000, 19.000],
+    ["M9", 173.000, 22.000],
+    ["M9", 173.000, 25.000],
+    ["M9", 173.000, 28.000],
+    ["M9", 173.000, 31.000],
+    ["M9", 168.000, 19.000],
+    ["M9", 168.000, 22.000],
+    ["M9", 168.000, 25.000],
+    ["M9", 168.000, 28.000],
+    ["M9", 168.000, 31.000],
+    ["M9", 178.000, 119.000],
+    ["M9", 178.000, 122.000],
+    ["M9", 178.000, 125.000],
+    ["M9", 178.000, 128.000],
+    ["M9", 178.000, 131.000],
+    ["M9", 173.000, 119.000],
+    ["M9", 173.000, 122.000],
+    ["M9", 173.000, 125.000],
+    ["M9", 173.000, 128.000],
+    ["M9", 173.000, 131.000],
+    ["M9", 168.000, 119.000],
+    ["M9", 168.000, 122.000],
+    ["M9", 168.000, 125.000],
+    ["M9", 168.000, 128.000],
+    ["M9", 168.000, 131.000],
+    ["M9", 178.000, 219.000],
+    ["M9", 178.000, 222.000],
+    ["M9", 178.000, 225.000],
+    ["M9", 178.000, 228.000],
+    ["M9", 178.000, 231.000],
+    ["M9", 173.000, 219.000],
+    ["M9", 173.000, 222.000],
+    ["M9", 173.000, 225.000],
+    ["M9", 173.000, 228.000],
+    ["M9", 173.000, 231.000],
+    ["M9", 168.000, 219.000],
+    ["M9", 168.000, 222.000],
+    ["M9", 168.000, 225.000],
+    ["M9", 168.000, 228.000],
+    ["M9", 168.000, 231.000],
+    ["M9", 178.000, 319.000],
+    ["M9", 178.000, 322.000],
+    ["M9", 178.000, 325.000],
+    ["M9", 178.000, 328.000],
+    ["M9", 178.000, 331.000],
+    ["M9", 173.000, 319.000],
+    ["M9", 173.000, 322.000],
+    ["M9", 173.000, 325.000],
+    ["M9", 173.000, 328.000],
+    ["M9", 173.000, 331.000],
+    ["M9", 168.000, 319.000],
+    ["M9", 168.000, 322.000],
+    ["M9", 168.000, 325.000],
+    ["M9", 168.000, 328.000],
+    ["M9", 168.000, 331.000],
+    ["M9", 228.000, 69.000],
+    ["M9", 228.000, 72.000],
+    ["M9", 228.000, 75.000],
+    ["M9", 228.000, 78.000],
+    ["M9", 228.000, 81.000],
+    ["M9", 223.000, 69.000],
+    ["M9", 223.000, 72.000],
+    ["M9", 223.000, 75.000],
+    ["M9", 223.000, 78.000],
+    ["M9", 223.000, 81.000],
+    ["M9", 218.000, 69.000],
+    ["M9", 218.000, 72.000],
+    ["M9", 218.000, 75.000],
+    ["M9", 218.000, 78.000],
+    ["M9", 218.000, 81.000],
+    ["M9", 228.000, 169.000],
+    ["M9", 228.000, 172.000],
+    ["M9", 228.000, 175.000],
+    ["M9", 228.000, 178.000],
+    ["M9", 228.000, 181.000],
+    ["M9", 223.000, 169.000],
+    ["M9", 223.000, 172.000],
+    ["M9", 223.000, 175.000],
+    ["M9", 223.000, 178.000],
+    ["M9", 223.000, 181.000],
+    ["M9", 218.000, 169.000],
+    ["M9", 218.000, 172.000],
+    ["M9", 218.000, 175.000],
+    ["M9", 218.000, 178.000],
+    ["M9", 218.000, 181.000],
+    ["M9", 228.000, 269.000],
+    ["M9", 228.000, 272.000],
+    ["M9", 228.000, 275.000],
+    ["M9", 228.000, 278.000],
+    ["M9", 228.000, 281.000],
+    ["M9", 223.000, 269.000],
+    ["M9", 223.000, 272.000],
+    ["M9", 223.000, 275.000],
+    ["M9", 223.000, 278.000],
+    ["M9", 223.000, 281.000],
+    ["M9", 218.000, 269.000],
+    ["M9", 218.000, 272.000],
+    ["M9", 218.000, 275.000],
+    ["M9", 218.000, 278.000],
+    ["M9", 218.000, 281.000],
+    ["M9", 228.000, 369.000],
+    ["M9", 228.000, 372.000],
+    ["M9", 228.000, 375.000],
+    ["M9", 228.000, 378.000],
+    ["M9", 228.000, 381.000],
+    ["M9", 223.000, 369.000],
+    ["M9", 223.000, 372.000],
+    ["M9", 223.000, 375.000],
+    ["M9", 223.000, 378.000],
+    ["M9", 223.000, 381.000],
+    ["M9", 218.000, 369.000],
+    ["M9", 218.000, 372.000],
+    ["M9", 218.000, 375.000],
+    ["M9", 218.000, 378.000],
+    ["M9", 218.000, 381.000],
+    ["M9", 278.000, 19.000],
+    ["M9", 278.000, 22.000],
+    ["M9", 278.000, 25.000],
+    ["M9", 278.000, 28.000],
+    ["M9", 278.000, 31.000],
+    ["M9", 273.000, 19.000],
+    ["M9", 273.000, 22.000],
+    ["M9", 273.000, 25.000],
+    ["M9", 273.000, 28.000],
+    ["M9", 273.000, 31.000],
+    ["M9", 268.000, 19.000],
+    ["M9", 268.000, 22.000],
+    ["M9", 268.000, 25.000],
+    ["M9", 268.000, 28.000],
+    ["M9", 268.000, 31.000],
+    ["M9", 278.000, 119.000],
+    ["M9", 278.000, 122.000],
+    ["M9", 278.000, 125.000],
+    ["M9", 278.000, 128.000],
+    ["M9", 278.000, 131.000],
+    ["M9", 273.000, 119.000],
+    ["M9", 273.000, 122.000],
+    ["M9", 273.000, 125.000],
+    ["M9", 273.000, 128.000],
+    ["M9", 273.000, 131.000],
+    ["M9", 268.000, 119.000],
+    ["M9", 268.000, 122.000],
+    ["M9", 268.000, 125.000],
+    ["M9", 268.000, 128.000],
+    ["M9", 268.000, 131.000],
+    ["M9", 278.000, 219.000],
+    ["M9", 278.000, 222.000],
+    ["M9", 278.000, 225.000],
+    ["M9", 278.000, 228.000],
+    ["M9", 278.000, 231.000],
+    ["M9", 273.000, 219.000],
+    ["M9", 273.000, 222.000],
+    ["M9", 273.000, 225.000],
+    ["M9", 273.000, 228.000],
+    ["M9", 273.000, 231.000],
+    ["M9", 268.000, 219.000],
+    ["M9", 268.000, 222.000],
+    ["M9", 268.000, 225.000],
+    ["M9", 268.000, 228.000],
+    ["M9", 268.000, 231.000],
+    ["M9", 278.000, 319.000],
+    ["M9", 278.000, 322.000],
+    ["M9", 278.000, 325.000],
+    ["M9", 278.000, 328.000],
+    ["M9", 278.000, 331.000],
+    ["M9", 273.000, 319.000],
+    ["M9", 273.000, 322.000],
+    ["M9", 273.000, 325.000],
+    ["M9", 273.000, 328.000],
+    ["M9", 273.000, 331.000],
+    ["M9", 268.000, 319.000],
+    ["M9", 268.000, 322.000],
+    ["M9", 268.000, 325.000],
+    ["M9", 268.000, 328.000],
+    ["M9", 268.000, 331.000],
+    ["M9", 328.000, 69.000],
+    ["M9", 328.000, 72.000],
+    ["M9", 328.000, 75.000],
+    ["M9", 328.000, 78.000],
+    ["M9", 328.000, 81.000],
+    ["M9", 323.000, 69.000],
+    ["M9", 323.000, 72.000],
+    ["M9", 323.000, 75.000],
+    ["M9", 323.000, 78.000],
+    ["M9", 323.000, 81.000],
+    ["M9", 318.000, 69.000],
+    ["M9", 318.000, 72.000],
+    ["M9", 318.000, 75.000],
+    ["M9", 318.000, 78.000],
+    ["M9", 318.000, 81.000],
+    ["M9", 328.000, 169.000],
+    ["M9", 328.000, 172.000],
+    ["M9", 328.000, 175.000],
+    ["M9", 328.000, 178.000],
+    ["M9", 328.000, 181.000],
+    ["M9", 323.000, 169.000],
+    ["M9", 323.000, 172.000],
+    ["M9", 323.000, 175.000],
+    ["M9", 323.000, 178.000],
+    ["M9", 323.000, 181.000],
+    ["M9", 318.000, 169.000],
+    ["M9", 318.000, 172.000],
+    ["M9", 318.000, 175.000],
+    ["M9", 318.000, 178.000],
+    ["M9", 318.000, 181.000],
+    ["M9", 378.000, 19.000],
+    ["M9", 378.000, 22.000],
+    ["M9", 378.000, 25.000],
+    ["M9", 378.000, 28.000],
+    ["M9", 378.000, 31.000],
+    ["M9", 373.000, 19.000],
+    ["M9", 373.000, 22.000],
+    ["M9", 373.000, 25.000],
+    ["M9", 373.000, 28.000],
+    ["M9", 373.000, 31.000],
+    ["M9", 368.000, 19.000],
+    ["M9", 368.000, 22.000],
+    ["M9", 368.000, 25.000],
+    ["M9", 368.000, 28.000],
+    ["M9", 368.000, 31.000],
+    ["M9", 378.000, 119.000],
+    ["M9", 378.000, 122.000],
+    ["M9", 378.000, 125.000],
+    ["M9", 378.000, 128.000],
+    ["M9", 378.000, 131.000],
+    ["M9", 373.000, 119.000],
+    ["M9", 373.000, 122.000],
+    ["M9", 373.000, 125.000],
+    ["M9", 373.000, 128.000],
+    ["M9", 373.000, 131.000],
+    ["M9", 368.000, 119.000],
+    ["M9", 368.000, 122.000],
+    ["M9", 368.000, 125.000],
+    ["M9", 368.000, 128.000],
+    ["M9", 368.000, 131.000],
+    ["M9", 428.000, 69.000],
+    ["M9", 428.000, 72.000],
+    ["M9", 428.000, 75.000],
+    ["M9", 428.000, 78.000],
+    ["M9", 428.000, 81.000],
+    ["M9", 423.000, 69.000],
+    ["M9", 423.000, 72.000],
+    ["M9", 423.000, 75.000],
+    ["M9", 423.000, 78.000],
+    ["M9", 423.000, 81.000],
+    ["M9", 418.000, 69.000],
+    ["M9", 418.000, 72.000],
+    ["M9", 418.000, 75.000],
+    ["M9", 418.000, 78.000],
+    ["M9", 418.000, 81.000],
+    ["M9", 428.000, 169.000],
+    ["M9", 428.000, 172.000],
+    ["M9", 428.000, 175.000],
+    ["M9", 428.000, 178.000],
+    ["M9", 428.000, 181.000],
+    ["M9", 423.000, 169.000],
+    ["M9", 423.000, 172.000],
+    ["M9", 423.000, 175.000],
+    ["M9", 423.000, 178.000],
+    ["M9", 423.000, 181.000],
+    ["M9", 418.000, 169.000],
+    ["M9", 418.000, 172.000],
+    ["M9", 418.000, 175.000],
+    ["M9", 418.000, 178.000],
+    ["M9", 418.000, 181.000],
+    ["M9", 478.000, 19.000],
+    ["M9", 478.000, 22.000],
+    ["M9", 478.000, 25.000],
+    ["M9", 478.000, 28.000],
+    ["M9", 478.000, 31.000],
+    ["M9", 473.000, 19.000],
+    ["M9", 473.000, 22.000],
+    ["M9", 473.000, 25.000],
+    ["M9", 473.000, 28.000],
+    ["M9", 473.000, 31.000],
+    ["M9", 468.000, 19.000],
+    ["M9", 468.000, 22.000],
+    ["M9", 468.000, 25.000],
+    ["M9", 468.000, 28.000],
+    ["M9", 468.000, 31.000],
+    ["M9", 478.000, 119.000],
+    ["M9", 478.000, 122.000],
+    ["M9", 478.000, 125.000],
+    ["M9", 478.000, 128.000],
+    ["M9", 478.000, 131.000],
+    ["M9", 473.000, 119.000],
+    ["M9", 473.000, 122.000],
+    ["M9", 473.000, 125.000],
+    ["M9", 473.000, 128.000],
+    ["M9", 473.000, 131.000],
+    ["M9", 468.000, 119.000],
+    ["M9", 468.000, 122.000],
+    ["M9", 468.000, 125.000],
+    ["M9", 468.000, 128.000],
+    ["M9", 468.000, 131.000],
+    ["M9", 528.000, 69.000],
+    ["M9", 528.000, 72.000],
+    ["M9", 528.000, 75.000],
+    ["M9", 528.000, 78.000],
+    ["M9", 528.000, 81.000],
+    ["M9", 523.000, 69.000],
+    ["M9", 523.000, 72.000],
+    ["M9", 523.000, 75.000],
+    ["M9", 523.000, 78.000],
+    ["M9", 523.000, 81.000],
+    ["M9", 518.000, 69.000],
+    ["M9", 518.000, 72.000],
+    ["M9", 518.000, 75.000],
+    ["M9", 518.000, 78.000],
+    ["M9", 518.000, 81.000],
+    ["M9", 528.000, 169.000],
+    ["M9", 528.000, 172.000],
+    ["M9", 528.000, 175.000],
+    ["M9", 528.000, 178.000],
+    ["M9", 528.000, 181.000],
+    ["M9", 523.000, 169.000],
+    ["M9", 523.000, 172.000],
+    ["M9", 523.000, 175.000],
+    ["M9", 523.000, 178.000],
+    ["M9", 523.000, 181.000],
+    ["M9", 518.000, 169.000],
+    ["M9", 518.000, 172.000],
+    ["M9", 518.000, 175.000],
+    ["M9", 518.000, 178.000],
+    ["M9", 518.000, 181.000],
+    ["M9", 578.000, 19.000],
+    ["M9", 578.000, 22.000],
+    ["M9", 578.000, 25.000],
+    ["M9", 578.000, 28.000],
+    ["M9", 578.000, 31.000],
+    ["M9", 573.000, 19.000],
+    ["M9", 573.000, 22.000],
+    ["M9", 573.000, 25.000],
+    ["M9", 573.000, 28.000],
+    ["M9", 573.000, 31.000],
+    ["M9", 568.000, 19.000],
+    ["M9", 568.000, 22.000],
+    ["M9", 568.000, 25.000],
+    ["M9", 568.000, 28.000],
+    ["M9", 568.000, 31.000],
+    ["M9", 578.000, 119.000],
+    ["M9", 578.000, 122.000],
+    ["M9", 578.000, 125.000],
+    ["M9", 578.000, 128.000],
+    ["M9", 578.000, 131.000],
+    ["M9", 573.000, 119.000],
+    ["M9", 573.000, 122.000],
+    ["M9", 573.000, 125.000],
+    ["M9", 573.000, 128.000],
+    ["M9", 573.000, 131.000],
+    ["M9", 568.000, 119.000],
+    ["M9", 568.000, 122.000],
+    ["M9", 568.000, 125.000],
+    ["M9", 568.000, 128.000],
+    ["M9", 568.000, 131.000],
 ]
 
 [[coverage.exclude]]

@@ -12,21 +12,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 under the top's cells, and a mesh of M7, M8 and M9 over the whole L.
-# The M9 and M8 pairs are centred on the bump columns and rows, so that a bump of either
-# net lands on its own strap; the pairs in between halve the spread in the mesh.
+# M8 and M9 carry only power, so they are covered with straps of both nets at the widest
+# pitch the spacing rules allow for their width: 1.5 um straps 1.0 um apart, VDD and VSS
+# alternating every 2.5 um. A 16 um bump pad then lands on three straps of its own net
+# on M9. With one 1.6 um pair every 25 um, the mesh was the larger part of a 6.6% drop.
 set bump_pitch 50.0
-set mesh_pitch [expr {$bump_pitch / 2}]
-set pair_gap 1.6
-set wide 1.6
+set pad 16.0
+set mesh_width 1.5
+set mesh_gap 1.0
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_gap)}]
+set mesh_offset 0.5
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $wide -spacing $pair_gap -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch - ($pair_gap + $wide) / 2}]
-add_pdn_stripe -grid core -layer M9 -width $wide -spacing $pair_gap -pitch $mesh_pitch \
-    -offset [expr {$mesh_pitch - ($pair_gap + $wide) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -44,9 +46,9 @@ add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
 pdngen
 
 # Bumps sit on the 50 um grid, VDD where the column and row numbers add up to an even
-# number and VSS elsewhere. Each feeds its net at three points along the M9 strap under
-# its pad, and the list becomes the power sources of sign-off.
-set pad 16.0
+# number and VSS elsewhere. Each feeds its net on every M9 strap of that net that lies
+# whole under its 16 um pad, at five points 3 um apart along the strap, and the list
+# becomes the power sources of sign-off.
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -66,9 +68,9 @@ for {set x [expr {$bump_pitch / 2}]} {$x * $dbu < [$die xMax]} {set x [expr {$x 
         set points {}
         foreach strap [dict get $straps $net_name] {
             lassign $strap x_min y_min x_max y_max
+            if {$x_min < ($x - $pad / 2) * $dbu || $x_max > ($x + $pad / 2) * $dbu} continue
             set centre [expr {($x_min + $x_max) / 2.0 / $dbu}]
-            if {abs($centre - $x) > $pad / 2} continue
-            foreach offset {-6.0 0.0 6.0} {
+            foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
                 set feed [expr {$y + $offset}]
                 if {$feed * $dbu >= $y_min && $feed * $dbu <= $y_max} {
                     lappend points [format {["M9", %.3f, %.3f]} $centre $feed]
