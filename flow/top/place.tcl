@@ -192,6 +192,24 @@ source [file dirname [info script]]/stitch.tcl
 # A buffer behind every input pin keeps the pin's load to one cell, also where a
 # synchronous reset puts a gate between the pin and its capture flop.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# Inputs under case analysis get no port buffer from that command: test_mode, which
+# reaches the four partitions, had none and no tree, and 1.88 ns of slew at SS.
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+    if {[llength $loads] != 1 || ![string match BUF* [[lindex $loads 0] getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_port
+    }
+}
+# The nets from the input pins to their buffers are left alone by the repairs, which
+# otherwise took out out_ready's buffer and hung a gate on the pin.
+set kept 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk csr_clk}} continue
+    [$port getNet] setDoNotTouch 1
+    incr kept
+}
+puts "place: $kept input pin nets kept as buffered"
 
 # placement with the chains and timing
 flow_hook place
@@ -200,9 +218,29 @@ estimate_parasitics -placement
 
 # Case analysis on scan_en and test_mode keeps repair off their nets, so it is lifted for
 # this repair to give both a buffer tree.
+# The estimate gives a constant net no wire, so it is made again without the case analysis.
+# The trees are then kept, since the later repairs see constant nets again and would
+# take their buffers out.
 unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc keep_tree {net} {
+    set kept 0
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept [expr {1 + [keep_tree [[$inst findITerm Y] getNet]]}]
+        }
+    }
+    return $kept
+}
+foreach port {scan_en test_mode} {
+    puts "place: $port tree of [keep_tree [[$block findBTerm $port] getNet]] buffers kept"
+}
 
 detailed_placement
 estimate_parasitics -placement
