@@ -108,14 +108,14 @@ $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.sha
 	$(call top_stage,flow/top/groute.tcl,6_groute,slow fast)
 
 $(TOP_DIR)/7_route.sha: $(TOP_DIR)/6_groute.odb FORCE
-	@$(STAMP) $@ $< flow/top/route.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/finish.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
 
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.sha
 	$(call top_stage,flow/top/route.tcl,7_route,slow fast)
 
 # The last setup misses are repaired on the routed database, with its parasitics.
 $(TOP_DIR)/8_eco.sha: $(TOP_DIR)/7_route.odb FORCE
-	@$(STAMP) $@ $< flow/top/eco.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/top/finish.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
 
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.sha
 	$(call top_stage,flow/top/eco.tcl,8_eco,slow fast)
