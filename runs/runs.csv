@@ -34,3 +34,13 @@ top-second-pass-h,2026-12-21,top,8_eco,7.0,0,8.6,,0,80025,12145,memories clocked
 phase-signoff-2,2026-12-21,phase,signoff,8.1,0,8.9,,0,67044,9405,whole run: 27 of 28 checks pass; drop/VDD 0.620% against 0.6%
 top-signoff-1,2026-12-21,top,signoff,7.4,,8.4,,0,80025,12145,whole run on commit 4f0810d: timing passes in both modes at every corner; drop 6.59% VDD and 6.74% VSS against 1.8%; test_mode slew; scan_in pins rewired by the stitch
 ci-dry-run-2,2026-12-21,both,ci,,,,,,,,clean clone of 4f0810d with an empty home: .ci/run exit 0 in 28 minutes; same DEF files as the local build
+top-third-pass-a,2026-12-22,top,8_eco,4.7,0,8.4,,0,,,M8 and M9 covered with 1.5 um straps every 2.5 um and 15 bump points a bump: drop 2.63% VDD and 2.22% VSS (sign-off ir alone)
+top-third-pass-b,2026-12-22,top,8_eco,4.5,0,4.3,,0,,,a with test_mode and scan_en trees kept and an outer clock gate raised two tree buffers
+top-third-pass-c,2026-12-22,top,8_eco,-7.8,,4.6,,0,,,b with M7 every 5.4 um: drop 1.36% on both rails; input queue 48.5 ps from the port-register mean; ECO left one miss
+top-third-pass-d,2026-12-22,top,8_eco,-38.8,,8.4,,0,,,c with memories hung only on nets that drive no tree buffer; taken back
+top-third-pass-e,2026-12-22,top,8_eco,-14.6,,4.6,,0,,,c with a higher price for slack against area in the ECO repair; taken back
+top-third-pass-f,2026-12-22,top,8_eco,-125.7,,-3.0,,13189,,,c with repair_design ahead of the ECO repairs; taken back
+top-third-pass-g,2026-12-22,top,8_eco,-61.5,,-33.4,,1679,,,c without the raised clock gate: the ECO route did not converge; M7 back to 10.8 um
+top-third-pass-h,2026-12-22,top,8_eco,-6.5,,5.3,,0,,,a with the test pins' trees; the detailed route took back the ECO's +7.3 ps at one register
+top-third-pass-i,2026-12-22,top,8_eco,6.8,0,5.3,,0,,,h with a second ECO round from the extracted result; flow checks 10 of 10
+phase-signoff-3,2026-12-22,phase,signoff,8.1,0,8.9,,0,,9405,whole run on the unchanged partition with the pending list: OPEN; 26 checks pass; drop/VDD 0.620% open
