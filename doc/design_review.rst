@@ -132,3 +132,14 @@ The sign-off command's own prover tries none of them, because it cannot model th
    * - top 93
      - the scatter's bank address loaded when no result is valid
      - Column and group change only with a valid result, and results are at least four cycles apart, so the address loaded one cycle early is the same.
+
+Weaknesses found by the layout runs
+-----------------------------------
+
+These came from the runs of the third layout pass and the second whole sign-off runs (runs/top-third-pass.rst, runs/signoff-second-full-pass.rst); each stays open in signoff/pending or in the README until a run closes it.
+
+- The bump mesh: one M8 and M9 pair every 25 um gave 6.6% of drop; the dense mesh gives 2.4% and 2.7%, and the rest sits in the M7 straps over the partitions' pin middles and at row ends beside the memories' keep-outs. M7 every 5.4 um meets the limit but crowds the routing below it.
+- Three memories' clock pins hung on the feed of the input queue's entry gate, a net that also drives tree buffers, gave it 104 fF and 120 ps of slew (run top-third-pass-c); the port registers behind that gate then arrive late. Hanging the memories elsewhere lost 38.8 ps of setup in one trial.
+- Inputs of repair buffers on long routed wires break the 0.32 ns slew limit at 25 pins; the flow's estimate keeps them under it, and neither ``repair_design`` on the routed database nor sizing up their drivers cures them.
+- Flat timing of both levels on their extracted parasitics finds 196 ps of clock skew across the hierarchy and a hold path inside a level at -6.7 ps at FF, where sign-off's timing of the top with the partition's views passes.
+- The partition's equivalence passes with 2,085 of 25,334 compare points (the lanes' ``hold`` registers) resting on 20,000 random cycles rather than a proof.

@@ -16,6 +16,8 @@ The pin order is listed in the specification, under Floorplan.
 
 Signals inside the block use M1 to M7.
 M8 and M9 carry the block's power mesh, which expects bumps on a 50 um pitch in both directions with VDD and VSS alternating; the bump positions that the block's IR analysis used are written by the flow next to the top's database.
+Both layers are covered with 1.5 um straps of both nets every 2.5 um, so a 16 um bump pad lands on three M9 straps of its own net; the IR analysis feeds each bump at five points along each of those straps.
+A package with smaller pads, or with one via a bump, gives a higher drop than the block's analysis.
 
 Clocks and resets
 -----------------
