@@ -136,7 +136,7 @@ The sign-off command's own prover tries none of them, because it cannot model th
 Weaknesses found by the layout runs
 -----------------------------------
 
-These came from the runs of the third layout pass and the second whole sign-off runs (runs/top-third-pass.rst, runs/signoff-second-full-pass.rst); each stays open in signoff/pending or in the README until a run closes it.
+These came from the runs of the third layout pass and the second whole sign-off runs (the runs records Top: third pass, the bump mesh, the test pins and a second ECO round, and Sign-off: second whole runs of both levels); each stays open in the pending list or in the README until a run closes it.
 
 - The bump mesh: one M8 and M9 pair every 25 um gave 6.6% of drop; the dense mesh gives 2.4% and 2.7%, and the rest sits in the M7 straps over the partitions' pin middles and at row ends beside the memories' keep-outs. M7 every 5.4 um meets the limit but crowds the routing below it.
 - Three memories' clock pins hung on the feed of the input queue's entry gate, a net that also drives tree buffers, gave it 104 fF and 120 ps of slew (run top-third-pass-c); the port registers behind that gate then arrive late. Hanging the memories elsewhere lost 38.8 ps of setup in one trial.

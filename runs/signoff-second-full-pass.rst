@@ -1,7 +1,7 @@
 Sign-off: second whole runs of both levels
 ==========================================
 
-Both levels went through a whole run of the sign-off command (version 1.6d), the partition on its unchanged layout and the top on the layout of the third pass (runs/top-third-pass.rst, run ``top-third-pass-i``).
+Both levels went through a whole run of the sign-off command (version 1.6d), the partition on its unchanged layout and the top on the layout of the third pass (Top: third pass, the bump mesh, the test pins and a second ECO round; run ``top-third-pass-i``).
 The top's DEF files are those that ``make top`` builds at eight threads from commit ``12d540d``; clean clones of ``a1847fa`` and ``c29a9c8`` rebuilt the same partition and top DEF files in the CI dry runs (``ci-dry-run-3`` and ``-4``; the second ended with exit 0 in 31 minutes).
 
 Partition

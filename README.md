@@ -3,20 +3,20 @@
 GROMWELL-DECONV is the 2x transposed-convolution engine of a phone NPU, used for super-resolution.
 It splits each 6x6, stride-2 kernel into four 3x3 phase kernels and computes each phase with Winograd F(2x2, 3x3) on INT8 data.
 Four hardened partitions (`deconv_phase`, four lanes each) sit under an L-shaped top (`gromwell_deconv`) with 76 SRAM macros, in ASAP7 at 1.41 GHz.
-The specification is [doc/specification.rst](doc/specification.rst), the port and register contract [doc/interface.rst](doc/interface.rst), the review findings [doc/design_review.rst](doc/design_review.rst) and the integration notes [doc/integration.rst](doc/integration.rst).
+The specification is the [Specification](doc/specification.rst), the port and register contract [Interface](doc/interface.rst), the review findings [Design review](doc/design_review.rst) and the integration notes [Integration notes](doc/integration.rst).
 
 ![placed top level](doc/images/top.png)
 
-The picture is the placed top, drawn by `make picture-top`; [doc/images/passage.png](doc/images/passage.png) is the global-route congestion map around the notch-corner passage, drawn by `make groute-top`.
+The picture is the placed top, drawn by `make picture-top`; the [passage picture](doc/images/passage.png) is the global-route congestion map around the notch-corner passage, drawn by `make groute-top`.
 
 ## Status
 
 **Not signed off.**
 The partition `deconv_phase` passes 26 of its checks in its whole sign-off run, which ends OPEN with one item on the pending list: the drop on VDD, 0.02 points over its share.
-The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), DRC, LVS, gate-level simulation, crossings, power and coverage; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as [runs/signoff-second-full-pass.rst](runs/signoff-second-full-pass.rst) records.
+The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), LVS, gate-level simulation, crossings, power and coverage; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as the record [Sign-off: second whole runs of both levels](runs/signoff-second-full-pass.rst) gives.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
 The layouts behind the figures come from commit `12d540d`; clean clones of `a1847fa` and `c29a9c8` rebuilt the same partition and top DEF files at eight threads in the CI dry runs.
-Later commits change only documents and signoff/pending.
+Later commits change only documents and the pending list.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
 
@@ -59,15 +59,15 @@ Closed:
 - The reference model (direct transposed convolution and the bit-exact Winograd path) and the self-checking testbench: twelve runs, all passing on the RTL, including BIST on faulty macro models.
 - The full RTL at four lanes, one module per file, frozen at commit `53b96ef`.
 - Both levels laid out at full size from a clean checkout by `make`: the partition to a routed, extracted database, abstract views (one session a corner) and GDS; the top through placement, clock tree, routing and a scripted ECO stage of up to two rounds on the routed, extracted database, with no router marker, and a GDS with the partition merged.
-- Whole sign-off runs at both levels on the layouts of this pass (runs/signoff-second-full-pass.rst), with every miss in [signoff/pending](signoff/pending).
-- The top's bump mesh: M8 and M9 covered with straps of both nets, each bump fed on the M9 straps under its pad (runs/top-third-pass.rst); `test_mode` and `scan_en` have their trees, and every input pin its buffer.
+- Whole sign-off runs at both levels on the layouts of this pass (Sign-off: second whole runs of both levels), with every miss in the [pending list](signoff/pending).
+- The top's bump mesh: M8 and M9 covered with straps of both nets, each bump fed on the M9 straps under its pad (Top: third pass, the bump mesh, the test pins and a second ECO round); `test_mode` and `scan_en` have their trees, and every input pin its buffer.
 - Own checks, each seen to fail on a bad input: equivalence of the final netlists to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load, flat timing across the hierarchy, and a mutant that the sign-off mutation check draws but does not carry.
 - CI: a dry run of `.ci/run` on a clean clone of commit `c29a9c8` with an empty home folder ended with exit 0 in 31 minutes, and rebuilt the same partition and top DEF files as the local build.
 
-Open, each listed in [signoff/pending](signoff/pending) where a check reports it:
+Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The partition's VDD drop is 0.620% against its 0.6% share (4.34 mV at a repair buffer); an earlier placement of the same RTL and grid passed.
 - The top's static drop is 2.38% on VDD and 2.66% on VSS against its 1.8% (sign-off, full load, estimate). The solver takes each partition's current in at the middle of its M6 pins, under one M7 strap, and cells at the ends of rows beside the memories' keep-outs reach a strap over up to 10 um of rail. M7 straps every 5.4 um met the limit (1.36%) but left the ECO's routing unconverged; denser M7 over the partitions and the memory channels alone is the next plan.
-- 25 pins at the inputs of repair buffers on long routed wires exceed the 0.32 ns slew limit at SS (worst 0.457 ns); the flow's estimate kept them under it, and a repair of these wires on the routed database broke the route (runs/top-third-pass.rst).
+- 25 pins at the inputs of repair buffers on long routed wires exceed the 0.32 ns slew limit at SS (worst 0.457 ns); the flow's estimate kept them under it, and a repair of these wires on the routed database broke the route (Top: third pass, The ECO).
 - Sign-off equivalence of the top finds the 32 partition `scan_in` pins rewired by the scan stitch, which its inserted-scan entry cannot name (a macro pin, not a port; tried again with version 1.6d); the own equivalence check proves the final top netlist equal to the RTL with `scan_en` at 0, and the scan shift passes on all eight chains. The RTL check also leaves one register undecided.
 - The top's mutation draw catches 24 of 30 against 26, with the same six survivors as in the first whole run: the sign-off prover cannot model the RTL's arrays, so it tries no survivor for equivalence, and one survivor is not carried into its mutated netlist; the own stand-in check catches that one, and the design review gives the reasons for the rest.
 - Flat timing across the hierarchy (`make check-flat`, extracted parasitics at both levels): insertion 531.9 ps passes, and setup passes inside and across the levels (+5.7 ps, +28.8 ps), but skew is 196.0 ps against 120 ps and the worst hold path inside a level is -6.7 ps at FF, where the views that sign-off times the top with give positive slack.
@@ -79,7 +79,7 @@ Open, each listed in [signoff/pending](signoff/pending) where a check reports it
 ## Building
 
 The project needs the sign-off command `signoff` (1.6d), the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, KLayout, Verilator 5 and Python 3 with NumPy and pytest.
-The tools that synthesize, lay out, simulate and prove equivalence, with their versions and the step each runs, are listed in [tools/README.rst](tools/README.rst).
+The tools that synthesize, lay out, simulate and prove equivalence, with their versions and the step each runs, are listed in [Tools](tools/README.rst).
 
     make phase        # partition: synthesis to routed database, abstract views and GDS
     make top          # top level: synthesis to routed and repaired database and merged GDS
