@@ -45,5 +45,6 @@ top-third-pass-h,2026-12-22,top,8_eco,-6.5,,5.3,,0,,,a with the test pins' trees
 top-third-pass-i,2026-12-22,top,8_eco,6.8,0,5.3,,0,,,h with a second ECO round from the extracted result; flow checks 10 of 10
 phase-signoff-3,2026-12-22,phase,signoff,8.1,0,8.9,,0,,9405,whole run on the unchanged partition with the pending list: OPEN; 26 checks pass; drop/VDD 0.620% open
 ci-dry-run-3,2026-12-22,both,ci,,,,,,,,clean clone of a1847fa with an empty home: .ci/run ended in 32 minutes with no make error (its exit status was not captured); same partition and top DEF files as the local build
-top-signoff-2,2026-12-22,top,signoff,10.5,,6.7,,,81168,,whole run on the layout of 12d540d: timing passes in both modes at every corner; drop 2.38% VDD and 2.66% VSS against 1.8%; 25 repair-buffer inputs over the slew limit; port skew passes
+top-signoff-2,2026-12-22,top,signoff,10.5,,6.7,,64244,81168,,whole run on the layout of 12d540d (FAIL): timing passes in both modes at every corner; DRC fails V6.S.1-2-3 (64222) and M4.S.2 (22); drop 2.38% VDD and 2.66% VSS against 1.8%; 25 repair-buffer inputs over the slew limit; port skew passes
 ci-dry-run-4,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of c29a9c8 with an empty home: .ci/run exit 0 in 31 minutes; same partition and top DEF files as the local build; top flow checks 10 of 10
+top-signoff-2-clocks,2026-12-22,top,signoff,,,,,,,,clocks alone on the same layout with the final pending list: PASS 16 of 16; port skew 25.8 ps against 35.5 ps at SS

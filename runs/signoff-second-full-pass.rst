@@ -53,9 +53,18 @@ Top
            fail macros: 32 of 3108 macro inputs differ from the RTL: u_phase3/scan_in[0], ...
    OPEN  mutants      1 of 2 items passed, 3509 s
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-   (drc: still running over 509 windows when this was written)
+   FAIL  drc          3 of 5 items passed, 8036 s
+           fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (180.75, 191.01) ...
+           fail rule/V6.S.1-2-3: 64222 of 'Min. spacing between V6 : 45nm' at (423.90, 124.47) ...
+           note: the deck ran on 509 of the die's 2542 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL gromwell_deconv (not signed off): 21 passed; failed: drc, clocks; open: mutants, equiv, rtl, ir, electrical, levels
 
-The port skew of the input stream's registers, 49.2 ps in the first whole run, passed on this layout; the run fails only on its stale pending row, which is gone.
+The port skew of the input stream's registers, 49.2 ps in the first whole run, passed on this layout; ``clocks`` failed only on its stale pending row, which is gone.
+DRC, which this top's first whole run had not reached, fails on two rules.
+Every V6 marker lies under an M7 strap: the power grid's via stacks from the M2 rails to the M7 straps place their V6 cuts closer than the deck's 45 nm, where the partitions' M6 to M7 connection already has a wider cut pitch.
+The M4 markers lie inside the merged partition layout, 24.76 um in from the edge opposite each partition's pins, in every copy; the partition's own run, which draws 56 of its 280 windows, did not draw them.
+Both are in the pending list; neither fix was made, since each needs a new layout and another whole run.
 Every setup and hold item passed:
 
 .. list-table::

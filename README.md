@@ -13,7 +13,7 @@ The picture is the placed top, drawn by `make picture-top`; the [passage picture
 
 **Not signed off.**
 The partition `deconv_phase` passes 26 of its checks in its whole sign-off run, which ends OPEN with one item on the pending list: the drop on VDD, 0.02 points over its share.
-The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), LVS, gate-level simulation, crossings, power and coverage; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as the record [Sign-off: second whole runs of both levels](runs/signoff-second-full-pass.rst) gives.
+The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), LVS, gate-level simulation, crossings, power and coverage, and fails DRC on two rules; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as the record [Sign-off: second whole runs of both levels](runs/signoff-second-full-pass.rst) gives.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
 The layouts behind the figures come from commit `12d540d`; clean clones of `a1847fa` and `c29a9c8` rebuilt the same partition and top DEF files at eight threads in the CI dry runs.
 Later commits change only documents and the pending list.
@@ -31,6 +31,7 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 | partition size | about 72,000 cells | 67,044 placed cells, 132.35 x 192.24 um | partition sign-off |
 | partition utilization at the floorplan | 62% starting figure | 60.0% | `make floorplan-phase` |
 | partition DRC, LVS | clean | clean | partition sign-off (phase-signoff-3) |
+| top DRC, LVS | clean | LVS clean; DRC fails V6.S.1-2-3 (64,222 markers in the power grid's via stacks) and M4.S.2 (22 markers inside the merged partitions), listed as pending | top sign-off (top-signoff-2) |
 | top placed setup slack at SS | within about 5% of the period | +24.7 ps | `make top`, flow timer (top-third-pass-i) |
 | top setup and hold slack | at least 0 | setup +10.5 ps (func, SS), hold +6.7 ps (FF); every mode and corner passes | top sign-off (top-signoff-2) |
 | top router markers | 0 | 0 after detailed routing and after the two ECO rounds | `make top` (top-third-pass-i) |
@@ -71,7 +72,8 @@ Open, each listed in the [pending list](signoff/pending) where a check reports i
 - Sign-off equivalence of the top finds the 32 partition `scan_in` pins rewired by the scan stitch, which its inserted-scan entry cannot name (a macro pin, not a port; tried again with version 1.6d); the own equivalence check proves the final top netlist equal to the RTL with `scan_en` at 0, and the scan shift passes on all eight chains. The RTL check also leaves one register undecided.
 - The top's mutation draw catches 24 of 30 against 26, with the same six survivors as in the first whole run: the sign-off prover cannot model the RTL's arrays, so it tries no survivor for equivalence, and one survivor is not carried into its mutated netlist; the own stand-in check catches that one, and the design review gives the reasons for the rest.
 - Flat timing across the hierarchy (`make check-flat`, extracted parasitics at both levels): insertion 531.9 ps passes, and setup passes inside and across the levels (+5.7 ps, +28.8 ps), but skew is 196.0 ps against 120 ps and the worst hold path inside a level is -6.7 ps at FF, where the views that sign-off times the top with give positive slack.
-- The whole top run ended FAIL rather than OPEN only because the pending row for the input stream's port skew no longer had a miss under it; the row is gone.
+- DRC of the top (509 of 2,542 windows) fails on V6.S.1-2-3 with 64,222 markers, all under M7 straps: the power grid's via stacks from the M2 rails to the M7 straps place their V6 cuts closer than 45 nm and need a wider cut pitch, as the partitions' M6 to M7 connection has. It also fails on M4.S.2 with 22 markers inside the merged partition layout, at the same place in every copy, which the partition's own sampled run did not draw. Both need a new layout and another whole run.
+- The whole top run ended FAIL rather than OPEN because of DRC and because the pending row for the input stream's port skew no longer had a miss under it; that row is gone, and a clocks-only run with the final pending list passed.
 - The drop at 1.25 times full load, formed from both levels' runs, is 3.75% on VDD and 3.96% on VSS against 3% (`make check-ir-drop`, estimate); it follows the top's drop above.
 - The IR drop counts each macro at its Liberty power, above the 2.5 mW of the requirement; the sign-off command gives every macro one figure, so the 0.1 mW of a disabled macro is not modelled.
 - A mutant that stops the BIST compare from reporting a mismatch is caught by `test=bist_fault`; a fault that the March C- test cannot see is outside the bench.
