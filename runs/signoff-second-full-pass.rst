@@ -63,7 +63,7 @@ Top
 The port skew of the input stream's registers, 49.2 ps in the first whole run, passed on this layout; ``clocks`` failed only on its stale pending row, which is gone.
 DRC, which this top's first whole run had not reached, fails on two rules.
 Every V6 marker lies under an M7 strap: the power grid's via stacks from the M2 rails to the M7 straps place their V6 cuts closer than the deck's 45 nm, where the partitions' M6 to M7 connection already has a wider cut pitch.
-The M4 markers lie inside the merged partition layout, 24.76 um in from the edge opposite each partition's pins, in every copy; the partition's own run, which draws 56 of its 280 windows, did not draw them.
+The M4 markers lie inside the merged partition layout, at the left-edge M4 pins of the two weight macros placed 24.73 um in from the partition's edge (lane 0 and lane 2, word 1), in every copy; the partition's own run, which draws 56 of its 280 windows, did not draw them.
 Both are in the pending list; neither fix was made, since each needs a new layout and another whole run.
 Every setup and hold item passed:
 
