@@ -16,7 +16,7 @@ The partition `deconv_phase` passes 26 of its checks in its whole sign-off run, 
 The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), LVS, gate-level simulation, crossings, power and coverage, and fails DRC on two rules; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as the record [Sign-off: second whole runs of both levels](runs/signoff-second-full-pass.rst) gives.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
 The layouts behind the figures come from commit `12d540d`; clean clones of `a1847fa` and `c29a9c8` rebuilt the same partition and top DEF files at eight threads in the CI dry runs.
-Later commits change only documents and the pending list.
+Later commits change only documents, pictures and the pending list.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
 
