@@ -48,3 +48,4 @@ ci-dry-run-3,2026-12-22,both,ci,,,,,,,,clean clone of a1847fa with an empty home
 top-signoff-2,2026-12-22,top,signoff,10.5,,6.7,,64244,81168,,whole run on the layout of 12d540d (FAIL): timing passes in both modes at every corner; DRC fails V6.S.1-2-3 (64222) and M4.S.2 (22); drop 2.38% VDD and 2.66% VSS against 1.8%; 25 repair-buffer inputs over the slew limit; port skew passes
 ci-dry-run-4,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of c29a9c8 with an empty home: .ci/run exit 0 in 31 minutes; same partition and top DEF files as the local build; top flow checks 10 of 10
 top-signoff-2-clocks,2026-12-22,top,signoff,,,,,,,,clocks alone on the same layout with the final pending list: PASS 16 of 16; port skew 25.8 ps against 35.5 ps at SS
+ci-dry-run-5,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of 418b554 (pending list with the DRC rows) with an empty home: .ci/run exit 0 in 30 minutes; same partition and top DEF files

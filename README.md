@@ -15,7 +15,7 @@ The picture is the placed top, drawn by `make picture-top`; the [passage picture
 The partition `deconv_phase` passes 26 of its checks in its whole sign-off run, which ends OPEN with one item on the pending list: the drop on VDD, 0.02 points over its share.
 The top `gromwell_deconv` passes timing in both modes at every corner in its whole sign-off run (setup +10.5 ps at SS, hold +6.7 ps at FF), LVS, gate-level simulation, crossings, power and coverage, and fails DRC on two rules; its drop fell from 6.6% to 2.4% and 2.7% with a new bump mesh and still misses the top's 1.8%, as the record [Sign-off: second whole runs of both levels](runs/signoff-second-full-pass.rst) gives.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
-The layouts behind the figures come from commit `12d540d`; clean clones of `a1847fa` and `c29a9c8` rebuilt the same partition and top DEF files at eight threads in the CI dry runs.
+The layouts behind the figures come from commit `12d540d`; clean clones of `a1847fa`, `c29a9c8` and `418b554` rebuilt the same partition and top DEF files at eight threads in the CI dry runs.
 Later commits change only documents, pictures and the pending list.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
@@ -63,7 +63,7 @@ Closed:
 - Whole sign-off runs at both levels on the layouts of this pass (Sign-off: second whole runs of both levels), with every miss in the [pending list](signoff/pending).
 - The top's bump mesh: M8 and M9 covered with straps of both nets, each bump fed on the M9 straps under its pad (Top: third pass, the bump mesh, the test pins and a second ECO round); `test_mode` and `scan_en` have their trees, and every input pin its buffer.
 - Own checks, each seen to fail on a bad input: equivalence of the final netlists to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load, flat timing across the hierarchy, and a mutant that the sign-off mutation check draws but does not carry.
-- CI: a dry run of `.ci/run` on a clean clone of commit `c29a9c8` with an empty home folder ended with exit 0 in 31 minutes, and rebuilt the same partition and top DEF files as the local build.
+- CI: dry runs of `.ci/run` on clean clones of commits `c29a9c8` and `418b554` with an empty home folder ended with exit 0 in 31 and 30 minutes, and rebuilt the same partition and top DEF files as the local build.
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The partition's VDD drop is 0.620% against its 0.6% share (4.34 mV at a repair buffer); an earlier placement of the same RTL and grid passed.
