@@ -49,3 +49,6 @@ top-signoff-2,2026-12-22,top,signoff,10.5,,6.7,,64244,81168,,whole run on the la
 ci-dry-run-4,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of c29a9c8 with an empty home: .ci/run exit 0 in 31 minutes; same partition and top DEF files as the local build; top flow checks 10 of 10
 top-signoff-2-clocks,2026-12-22,top,signoff,,,,,,,,clocks alone on the same layout with the final pending list: PASS 16 of 16; port skew 25.8 ps against 35.5 ps at SS
 ci-dry-run-5,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of 418b554 (pending list with the DRC rows) with an empty home: .ci/run exit 0 in 30 minutes; same partition and top DEF files
+top-equiv-retry,2026-12-22,top,signoff,,,,,,,,equiv and rtl alone with u_phase*/scan_in* added to the [[inserted]] ports: refused by sign-off 1.6d as matching no port; the tool rows stay
+own-checks-3,2026-12-22,both,checks,,,,,,,,own checks and power runs by load on the layout of 12d540d: equiv-top EQUIVALENT; scan 8 of 8; flat insertion 531.9 ps pass, skew 196.0 ps FAIL, hold inside -6.7 ps FF FAIL; gating 96.0%; SLVT 18.1%; idle 6.3% and half 53.8%; drop at 1.25 x 3.75% VDD and 3.96% VSS FAIL
+top-slew-trial,2026-12-22,top,8_eco,6.7,,5.2,,1,,,trial outside the committed flow: drivers of pins over the slew limit sized up in the ECO (13 of 18); sign-off electrical then 22 pins over at SS, worst 0.445 ns; not taken

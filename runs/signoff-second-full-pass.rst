@@ -98,7 +98,7 @@ The slew misses left are 25 inputs of repair buffers on long routed wires.
 Own checks on the same layout
 -----------------------------
 
-Run with ``BUILD`` set to the build folder of the third pass, whose partition and top files are the same as those of the sign-off runs:
+Run ``own-checks-3`` in ``runs.csv``, with ``BUILD`` set to the build folder of the third pass, whose partition and top files are the same as those of the sign-off runs:
 
 .. code-block:: text
 

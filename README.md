@@ -3,7 +3,7 @@
 GROMWELL-DECONV is the 2x transposed-convolution engine of a phone NPU, used for super-resolution.
 It splits each 6x6, stride-2 kernel into four 3x3 phase kernels and computes each phase with Winograd F(2x2, 3x3) on INT8 data.
 Four hardened partitions (`deconv_phase`, four lanes each) sit under an L-shaped top (`gromwell_deconv`) with 76 SRAM macros, in ASAP7 at 1.41 GHz.
-The specification is the [Specification](doc/specification.rst), the port and register contract [Interface](doc/interface.rst), the review findings [Design review](doc/design_review.rst) and the integration notes [Integration notes](doc/integration.rst).
+The specification is in [Specification](doc/specification.rst), the port and register contract [Interface](doc/interface.rst), the review findings [Design review](doc/design_review.rst) and the integration notes [Integration notes](doc/integration.rst).
 
 ![placed top level](doc/images/top.png)
 
@@ -22,36 +22,36 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| throughput, `pass_cycles_per_channel` | at most 1.0 | 1.0000 | bench `test=workload` |
-| half-load busy fraction | 0.4 to 0.6 | 0.504 | bench `test=half` |
+| throughput, `pass_cycles_per_channel` | at most 1.0 | 1.0000 | bench `test=workload` (top-signoff-2) |
+| half-load busy fraction | 0.4 to 0.6 | 0.504 | bench `test=half` (top-signoff-2) |
 | partition setup slack, SS, 5% OCV, 21 ps | at least 0 | +8.1 ps | partition sign-off (phase-signoff-3) |
 | partition hold slack, every corner | at least 0 | +8.9 ps (FF) | partition sign-off (phase-signoff-3) |
-| partition clock insertion and skew | 340 ps and 34 ps of the budget | 290 ps, 13 ps | partition sign-off |
+| partition clock insertion and skew | 340 ps and 34 ps of the budget | 290 ps, 13 ps | partition sign-off (phase-signoff-2, same layout) |
 | partition IR drop at full load | 0.6% | 0.620% VDD (estimate), listed as pending | partition sign-off (phase-signoff-3) |
-| partition size | about 72,000 cells | 67,044 placed cells, 132.35 x 192.24 um | partition sign-off |
-| partition utilization at the floorplan | 62% starting figure | 60.0% | `make floorplan-phase` |
+| partition size | about 72,000 cells | 67,044 placed cells, 132.35 x 192.24 um | partition sign-off (phase-signoff-2, same layout) |
+| partition utilization at the floorplan | 62% starting figure | 60.0% | `make floorplan-phase` (partition layout of phase-signoff-2) |
 | partition DRC, LVS | clean | clean | partition sign-off (phase-signoff-3) |
 | top DRC, LVS | clean | LVS clean; DRC fails V6.S.1-2-3 (64,222 markers in the power grid's via stacks) and M4.S.2 (22 markers inside the merged partitions), listed as pending | top sign-off (top-signoff-2) |
 | top placed setup slack at SS | within about 5% of the period | +24.7 ps | `make top`, flow timer (top-third-pass-i) |
 | top setup and hold slack | at least 0 | setup +10.5 ps (func, SS), hold +6.7 ps (FF); every mode and corner passes | top sign-off (top-signoff-2) |
 | top router markers | 0 | 0 after detailed routing and after the two ECO rounds | `make top` (top-third-pass-i) |
 | top IR drop at full load | 1.8% | 2.38% VDD, 2.66% VSS (estimate), listed as pending | top sign-off (top-signoff-2) |
-| clock insertion across the hierarchy, SS with OCV | at most 645 ps | 531.9 ps (extracted parasitics at both levels) | `make check-flat` |
-| clock skew across the hierarchy | at most 120 ps | 196.0 ps | `make check-flat` |
-| outline | 3:2 bounding box, L | 613.44 x 408.24 um (1.503), L-shaped die | `make floorplan-top`, floorplan check |
-| notch-corner passage | at least 18 x 12 um | 18.41 x 12.01 um | `make groute-top` |
-| top channels | at most 12 um | 11.66 to 11.99 um | floorplan check |
-| routing layers | partition M6, top M7 | as specified | flow settings, floorplan check |
-| flops behind clock gates | at least 95% | whole block 96.0% (partition 97.0%, top's own 93.8%) | `make check-clock-gating` |
-| SLVT share | at most 28% of cells | whole block 18.1% (partition 21.7%, top 6.5%) | `make check-vt-mix` |
-| top cells | about 30,000 | 41,934 synthesized, 81,168 logic cells placed and routed | `make top` |
-| mutants caught, all and control | 85% and 70% | partition 100%, 90%; top 80% (24 of 30, pending on the tool), 90% | sign-off `mutants` |
-| coverage, lines and branches | 90% | partition 100%, 100%; top 100% and 99.6% (one exclusion with its reason) | sign-off `coverage` |
-| standard-cell idle and half load against full load | at most 15% and 60% | whole block 6.3% and 53.8% (partition 1.7% and 51.4%; the top's own cells 42.2% and 72.1%), busy fraction 0.504 (estimate) | power runs by load, `make check-power-ratio` |
-| macros enabled in idle | none | none of 76 | `make check-idle-macros` |
-| static IR drop at 1.25 x full load | at most 3% per rail, of which the partition's share is 0.6% at full load | VDD 1.25 x (0.620% + 2.381%) = 3.75%, VSS 1.25 x (0.507% + 2.661%) = 3.96%, at 554.6 mW (estimate): misses | `make check-ir-drop` |
-| scan shift through every chain | all eight | 8 of 8 on the final top netlist | `make check-scan-top` |
-| equivalence of the final top netlist to the RTL | proved | EQUIVALENT with `scan_en` at 0 | `make equiv-top` |
+| clock insertion across the hierarchy, SS with OCV | at most 645 ps | 531.9 ps (extracted parasitics at both levels) | `make check-flat` (own-checks-3) |
+| clock skew across the hierarchy | at most 120 ps | 196.0 ps | `make check-flat` (own-checks-3) |
+| outline | 3:2 bounding box, L | 613.44 x 408.24 um (1.503), L-shaped die | `make floorplan-top`, floorplan check (top-third-pass-i) |
+| notch-corner passage | at least 18 x 12 um | 18.41 x 12.01 um | `make groute-top`, floorplan check (top-third-pass-i) |
+| top channels | at most 12 um | 11.66 to 11.99 um | floorplan check (top-third-pass-i) |
+| routing layers | partition M6, top M7 | as specified | flow settings, floorplan check (top-third-pass-i) |
+| flops behind clock gates | at least 95% | whole block 96.0% (partition 97.0%, top's own 93.8%) | `make check-clock-gating` (own-checks-3) |
+| SLVT share | at most 28% of cells | whole block 18.1% (partition 21.7%, top 6.5%) | `make check-vt-mix` (own-checks-3) |
+| top cells | about 30,000 | 41,902 synthesized, 81,168 logic cells placed and routed | top sign-off (top-signoff-2), `make check-vt-mix` (own-checks-3) |
+| mutants caught, all and control | 85% and 70% | partition 100%, 90%; top 80% (24 of 30, pending on the tool), 90% | sign-off `mutants` (phase-signoff-3, top-signoff-2) |
+| coverage, lines and branches | 90% | partition 100%, 100%; top 100% and 99.6% (one exclusion with its reason) | sign-off `coverage` (phase-signoff-3, top-signoff-2) |
+| standard-cell idle and half load against full load | at most 15% and 60% | whole block 6.3% and 53.8% (partition 1.7% and 51.4%; the top's own cells 42.2% and 72.1%), busy fraction 0.504 (estimate) | power runs by load, `make check-power-ratio` (own-checks-3) |
+| macros enabled in idle | none | none of 76 | `make check-idle-macros` (RTL frozen at 53b96ef, unchanged since) |
+| static IR drop at 1.25 x full load | at most 3% per rail, of which the partition's share is 0.6% at full load | VDD 1.25 x (0.620% + 2.381%) = 3.75%, VSS 1.25 x (0.507% + 2.661%) = 3.96%, at 554.6 mW (estimate): misses | `make check-ir-drop` (own-checks-3) |
+| scan shift through every chain | all eight | 8 of 8 on the final top netlist | `make check-scan-top` (own-checks-3) |
+| equivalence of the final top netlist to the RTL | proved | EQUIVALENT with `scan_en` at 0 | `make equiv-top` (own-checks-3) |
 
 ## Closed and open
 
