@@ -151,6 +151,13 @@ foreach instance $instances {
     lappend inputs {*}[get_pins $instance/* -filter "direction == input"]
     lappend outputs {*}[get_pins $instance/* -filter "direction == output"]
 }
+# register and memory pins that start and end paths
+set register_starts [all_registers -clock_pins]
+set register_ends [all_registers -data_pins]
+foreach memory [get_cells -quiet -hierarchical -filter "is_macro == 1" *] {
+    lappend register_starts {*}[get_pins -quiet [get_full_name $memory]/clk]
+    lappend register_ends {*}[get_pins -quiet -of_objects $memory -filter "direction == input"]
+}
 set sides [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]
 foreach {check side} $sides {
     set worst {}
@@ -166,8 +173,38 @@ foreach {check side} $sides {
     result ${check}_across [expr {[llength $worst] && $worst >= 0}] \
         [expr {[llength $worst] ? [format "%.1f ps" $worst] : "no path across the pins"}]
 
-    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    result $check [expr {$slack >= 0}] [format "%.1f ps" $slack]
+    # Every path from a register or memory to a register or memory. Port paths are left
+    # to each level's sign-off: their budgets count from the mean clock arrival of the
+    # level's own registers, and in one flat session that mean takes in the partitions'
+    # registers too, so a port path here is timed against another reference. The worst
+    # port path is printed, not judged.
+    set worst_path [find_timing_paths -path_delay $side -from $register_starts -to $register_ends \
+        -sort_by_slack -group_path_count 1]
+    if {[llength $worst_path]} {
+        set worst_path [lindex $worst_path 0]
+        set slack [get_property $worst_path slack]
+        puts [format "%s, every path between registers and memories: %.1f ps, %s to %s" $check $slack \
+            [get_full_name [get_property $worst_path startpoint]] \
+            [get_full_name [get_property $worst_path endpoint]]]
+        result $check [expr {$slack >= 0}] [format "%.1f ps" $slack]
+    } else {
+        result $check 0 "no path between registers"
+    }
+    set port_paths [concat \
+        [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -sort_by_slack -group_path_count 1] \
+        [find_timing_paths -path_delay $side -to [all_outputs] -sort_by_slack -group_path_count 1]]
+    set port_path {}
+    foreach candidate $port_paths {
+        if {![llength $port_path] || [get_property $candidate slack] < [get_property $port_path slack]} {
+            set port_path $candidate
+        }
+    }
+    if {[llength $port_path]} {
+        puts [format "note: %s at the ports, not judged here: %.1f ps, %s to %s" $check \
+            [get_property $port_path slack] \
+            [get_full_name [get_property $port_path startpoint]] \
+            [get_full_name [get_property $port_path endpoint]]]
+    }
 }
 puts ""
 

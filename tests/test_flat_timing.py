@@ -46,6 +46,7 @@ def test_late_block_clock_fails(tmp_path):
     assert code != 0
     assert " FAIL " in line(output, "skew")
     assert " FAIL " in line(output, "hold_across")
+    assert " FAIL " in line(output, "hold")
     assert " PASS " in line(output, "insertion")
 
 
@@ -72,3 +73,16 @@ def test_missing_parasitics_fail(tmp_path):
     code, output = flat_timing(tmp_path, FLAT_BLOCK_SPEF=tmp_path / "sample_block.spef")
     assert code != 0
     assert "missing " + str(tmp_path / "sample_block.spef") in output
+
+
+def test_port_paths_are_noted_not_judged(tmp_path):
+    # A port budget counts from the level's own registers, so a port miss here is
+    # printed and left to the level's sign-off; paths between registers still pass.
+    sdc = tmp_path / "sample.sdc"
+    sdc.write_text((CASES / "sample.sdc").read_text().replace(
+        "set_input_delay -clock clk -min 120", "set_input_delay -clock clk -min -500"))
+    code, output = flat_timing(tmp_path / "run", FLAT_SDC=sdc)
+    assert code == 0, output
+    assert " PASS " in line(output, "hold")
+    notes = (tmp_path / "run" / "fast.log").read_text()
+    assert "note: hold at the ports, not judged here: -" in notes
