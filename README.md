@@ -71,7 +71,7 @@ Open, each listed in the [pending list](signoff/pending) where a check reports i
 - 25 pins at the inputs of repair buffers on long routed wires exceed the 0.32 ns slew limit at SS (worst 0.457 ns); the flow's estimate kept them under it, and a repair of these wires on the routed database broke the route (Top: third pass, The ECO).
 - Sign-off equivalence of the top finds the 32 partition `scan_in` pins rewired by the scan stitch, which its inserted-scan entry cannot name (a macro pin, not a port; tried again with version 1.6d); the own equivalence check proves the final top netlist equal to the RTL with `scan_en` at 0, and the scan shift passes on all eight chains. The RTL check also leaves one register undecided.
 - The top's mutation draw catches 24 of 30 against 26, with the same six survivors as in the first whole run: the sign-off prover cannot model the RTL's arrays, so it tries no survivor for equivalence, and one survivor is not carried into its mutated netlist; the own stand-in check catches that one, and the design review gives the reasons for the rest.
-- Flat timing across the hierarchy (`make check-flat`, extracted parasitics at both levels): insertion 531.9 ps passes, and setup passes inside and across the levels (+5.7 ps, +28.8 ps), but skew is 196.0 ps against 120 ps and the worst hold path inside a level is -6.7 ps at FF, where the views that sign-off times the top with give positive slack.
+- Flat timing across the hierarchy (`make check-flat`, extracted parasitics at both levels): insertion 531.9 ps passes, and setup passes inside and across the levels (+5.7 ps, +28.8 ps), but skew is 196.0 ps against 120 ps. Hold between registers and memories reads +5.3 ps at FF. Since b9ea7eb the check prints port paths as notes and does not judge them. In one flat session a port budget counts from a mean arrival that includes the partitions' registers, and there out_data[175] reads -6.7 ps. These figures come from the layout of 12d540d, rerun with the check of b9ea7eb.
 - DRC of the top (509 of 2,542 windows) fails on V6.S.1-2-3 with 64,222 markers, all under M7 straps: the power grid's via stacks from the M2 rails to the M7 straps place their V6 cuts 34 nm apart (66 nm pitch) where the deck wants 45 nm; the connections to the partitions and memories, given a 0.078 um cut pitch, have 46 nm, and the M2 to M7 connection needs the same. It also fails on M4.S.2 with 22 markers inside the merged partition layout, at the M4 pins of the two weight macros that stand 24.73 um in from the partition's edge, in every copy, which the partition's own sampled run did not draw. Both need a new layout and another whole run.
 - The whole top run ended FAIL rather than OPEN because of DRC and because the pending row for the input stream's port skew no longer had a miss under it; that row is gone, and a clocks-only run with the final pending list passed.
 - The drop at 1.25 times full load, formed from both levels' runs, is 3.75% on VDD and 3.96% on VSS against 3% (`make check-ir-drop`, estimate); it follows the top's drop above.
