@@ -52,3 +52,6 @@ ci-dry-run-5,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of 418b554 (pending li
 top-equiv-retry,2026-12-22,top,signoff,,,,,,,,equiv and rtl alone with u_phase*/scan_in* added to the [[inserted]] ports: refused by sign-off 1.6d as matching no port; the tool rows stay
 own-checks-3,2026-12-22,both,checks,,,,,,,,own checks and power runs by load on the layout of 12d540d: equiv-top EQUIVALENT; scan 8 of 8; flat insertion 531.9 ps pass, skew 196.0 ps FAIL, hold inside -6.7 ps FF FAIL; gating 96.0%; SLVT 18.1%; idle 6.3% and half 53.8%; drop at 1.25 x 3.75% VDD and 3.96% VSS FAIL
 top-slew-trial,2026-12-22,top,8_eco,6.7,,5.2,,1,,,trial outside the committed flow: drivers of pins over the slew limit sized up in the ECO (13 of 18); sign-off electrical then 22 pins over at SS, worst 0.445 ns; not taken
+phase-strap-offset,2026-12-22,phase,signoff,11.74,,8.09,,0,,,M5 straps at offset 0.86 um (layout not on main): sign-off whole SIGNOFF PASS with 27 checks; 103.64 mW; IR VDD 0.581%; own M4 pin spacing probe 0 pairs against 54
+top-fourth-pass-a,2026-12-22,top,8_eco,-41.5,,8.6,,,,,top rebuilt on the partition of phase-strap-offset with an M2-M7 via cut pitch of 0.078 um (not on main): setup misses from out_ready to the output stream's clock gate enables; the gates' clocks come about 147 ps before the registers' mean arrival
+top-fourth-pass-b,2026-12-22,top,5_cts,-66.0,,1.9,,,,,as top-fourth-pass-a with the first buffer level behind each gate whose enable misses moved ahead of the gate (182 levels at 171 gates; -84.1 ps without): out_ready paths leave the worst list; not routed before the landing time
