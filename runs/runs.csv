@@ -55,3 +55,4 @@ top-slew-trial,2026-12-22,top,8_eco,6.7,,5.2,,1,,,trial outside the committed fl
 phase-strap-offset,2026-12-22,phase,signoff,11.74,,8.09,,0,,,M5 straps at offset 0.86 um (layout not on main): sign-off whole SIGNOFF PASS with 27 checks; 103.64 mW; IR VDD 0.581%; own M4 pin spacing probe 0 pairs against 54
 top-fourth-pass-a,2026-12-22,top,8_eco,-41.5,,8.6,,,,,top rebuilt on the partition of phase-strap-offset with an M2-M7 via cut pitch of 0.078 um (not on main): setup misses from out_ready to the output stream's clock gate enables; the gates' clocks come about 147 ps before the registers' mean arrival
 top-fourth-pass-b,2026-12-22,top,5_cts,-66.0,,1.9,,,,,as top-fourth-pass-a with the first buffer level behind each gate whose enable misses moved ahead of the gate (182 levels at 171 gates; -84.1 ps without): out_ready paths leave the worst list; not routed before the landing time
+phase-signoff-4,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,whole run on the partition with its M5 straps at an offset of 0.86 um (flow/phase/pdn.tcl): SIGNOFF PASS with 27 checks; 103.64 mW; IR VDD 0.581% and VSS 0.493% at clkbuf_leaf_75__008866_

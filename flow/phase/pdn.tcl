@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps run at half the M6 pitch, so that the short rows in the macro pin
 # channels reach a strap near either end. At 5.4 um the drop there was 0.87%.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# At an offset of 0.86 um the straps and their vias stay clear of the weight macros'
+# M4 pin edges, whose spacing an offset of 0.3 um broke (54 pairs too close).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.86
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
