@@ -30,7 +30,8 @@ add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Without a cut pitch the V6 cuts of these stacks stand 34 nm apart, against 45 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # pdngen packs the cuts closer than the via spacing rules of the upper layers allow
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
