@@ -16,7 +16,8 @@ TOP_FINAL_NETLIST ?= $(TOP_FINAL_DIR)/$(TOP).v
 TOP_CHAINS ?= $(TOP_DIR)/reports/scan_chains.txt
 
 RTL_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
-SIM_MODELS = $(SIM_CELLS) $(CHECKS_DIR)/cells/physical.v $(RTL_MODELS)
+# the layout drives a few clock gates with the stronger ICGx3
+SIM_MODELS = $(SIM_CELLS) $(CHECKS_DIR)/cells/physical.v $(RTL_MODELS) tb/models/ICGx3_ASAP7_75t_L.sv
 
 # the hand-off copies the netlist beside the DEF, and placement writes the stitch report
 $(PHASE_FINAL_NETLIST): $(PHASE_FINAL_DIR)/$(PHASE).def ;

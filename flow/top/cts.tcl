@@ -116,6 +116,92 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# A clock gate's clock pin sits one buffer level ahead of its registers, so that an
+# enable from an input port, whose budget counts from the registers' mean arrival, has
+# that much less time. Where the enable misses the margin, the first buffer level behind
+# the gate moves ahead of it: one buffer of the level takes the gate's clock and drives
+# the gate, the gate drives all the registers of the level, and the level's other
+# buffers go. The registers keep their stage count and about their arrival. A level
+# with several buffers and more than gate_fanout loads behind it stays. A gate that
+# still misses after the move may move the next level, in up to three rounds.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+proc move_level_ahead {gate strong_gate gate_fanout} {
+    set block [ord::get_db_block]
+    set feed [[$gate findITerm CLK] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$feed eq "NULL" || $gated eq "NULL"} { return 0 }
+    set buffers {}
+    foreach iterm [clock_loads $gated] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        lappend buffers $inst
+    }
+    if {[llength $buffers] == 0} { return 0 }
+    set behind {}
+    foreach buffer $buffers {
+        set out [[$buffer findITerm Y] getNet]
+        if {$out eq "NULL"} { return 0 }
+        foreach iterm [clock_loads $out] { lappend behind $iterm }
+    }
+    if {[llength $buffers] > 1 && [llength $behind] > $gate_fanout} { return 0 }
+    # the buffer nearest the gate stays and moves ahead of it
+    lassign [$gate getLocation] gx gy
+    set kept [lindex [lsort -integer -index 0 [lmap buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        list [expr {abs($bx - $gx) + abs($by - $gy)}] $buffer
+    }]] 0 1]
+    set kept_net [[$kept findITerm Y] getNet]
+    foreach iterm $behind {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    foreach buffer $buffers {
+        if {$buffer eq $kept} continue
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+    [$kept findITerm A] disconnect
+    [$kept findITerm A] connect $feed
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $kept_net
+    $gate swapMaster $strong_gate
+    return [llength $buffers]
+}
+set gate_margin 30
+set gate_fanout 12
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set moved 0
+set removed 0
+# a gate that still misses after its first level moved may move the next one
+for {set round 1} {$round <= 3} {incr round} {
+    set moved_now 0
+    foreach inst $gates {
+        set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+        if {$slack eq "INF" || $slack >= $gate_margin} continue
+        set level [move_level_ahead $inst $strong_gate $gate_fanout]
+        if {$level > 0} {
+            incr moved_now
+            incr removed [expr {$level - 1}]
+        }
+    }
+    puts "cts: round $round moved a buffer level ahead of $moved_now clock gates"
+    incr moved $moved_now
+    if {$moved_now == 0} break
+    estimate_parasitics -placement
+}
+puts "cts: $moved buffer levels moved ahead of clock gates, $removed buffers removed"
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
