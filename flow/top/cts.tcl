@@ -97,15 +97,21 @@ foreach net [$block getNets] {
     if {$source ne $net} { incr gated }
     lappend leaves [list $source {*}[$driver getLocation]]
 }
+# Each net takes one memory at most: three memories on the feed of the input queue's
+# entry gate (about 100 fF) put its 256 port registers 60 ps after the port registers'
+# mean arrival, against 35 ps (sign-off clocks, port skew).
+set taken {}
 foreach entry $memories {
     lassign $entry inst original
     lassign [centre [[$inst findITerm clk] getBBox]] x y
     set best ""
     foreach leaf $leaves {
         lassign $leaf net leaf_x leaf_y
+        if {[dict exists $taken $net]} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
+    if {$best ne ""} { dict set taken [lindex $best 1] 1 }
     [$inst findITerm clk] connect [expr {$best eq "" ? $original : [lindex $best 1]}]
 }
 puts "cts: [llength $memories] memories on [llength $leaves] register branches, $gated of them the feeds of clock gates"
