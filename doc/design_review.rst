@@ -136,10 +136,11 @@ The sign-off command's own prover tries none of them, because it cannot model th
 Weaknesses found by the layout runs
 -----------------------------------
 
-These came from the runs of the third layout pass and the second whole sign-off runs (the runs records Top: third pass, the bump mesh, the test pins and a second ECO round, and Sign-off: second whole runs of both levels); each stays open in the pending list or in the README until a run closes it.
+These came from the runs of the third and fifth layout passes and the whole sign-off runs (the runs records Top: third pass, the bump mesh, the test pins and a second ECO round; Top: fifth pass, the strap pitch, the clock gates and the memory clocks; and Sign-off: third whole runs of both levels); each stays open in the pending list or in the README until a run closes it.
 
-- The bump mesh: one M8 and M9 pair every 25 um gave 6.6% of drop; the dense mesh gives 2.4% and 2.7%, and the rest sits in the M7 straps over the partitions' pin middles and at row ends beside the memories' keep-outs. M7 every 5.4 um meets the limit but crowds the routing below it.
-- Three memories' clock pins hung on the feed of the input queue's entry gate, a net that also drives tree buffers, gave it 104 fF and 120 ps of slew (run top-third-pass-c); the port registers behind that gate then arrive late. Hanging the memories elsewhere lost 38.8 ps of setup in one trial.
-- Inputs of repair buffers on long routed wires break the 0.32 ns slew limit at 25 pins; the flow's estimate keeps them under it, and neither ``repair_design`` on the routed database nor sizing up their drivers cures them.
-- Flat timing of both levels on their extracted parasitics finds 196 ps of clock skew across the hierarchy and a hold path inside a level at -6.7 ps at FF, where sign-off's timing of the top with the partition's views passes.
+- The static drop of the top sits at a few cells at the ends of row segments beside the memories' pin edges, up to 4.2 um of M1 and M2 rail from the nearest via stack of their net. M7 every 5.4 um and one memory clock pin per register branch bring it under the limit; further M7 straps at the row ends crowd the memories' pin edges and fail global routing (runs top-fifth-pass-c and -d).
+- Three memories' clock pins hung on the feed of the input queue's entry gate put its 256 port registers 60 ps after the port registers' mean arrival (run top-third-pass-c, and the first whole run on layout top-fifth-pass-b). One memory per register branch cures it (25.4 ps against 35.5 ps).
+- A clock gate's clock pin sits one buffer level ahead of its registers, so an enable from an input port has less time than the port budget gives the registers. The tree stage moves buffer levels ahead of such gates; the gates then drive their registers' leaf buffers directly.
+- Inputs of repair buffers on long routed wires break the 0.32 ns slew limit at 21 pins. These nets cross a partition, where no buffer can stand, and their routes run 350 to 400 um for a span of about 165 um; the flow's extracted view finds the same 21 pins. Neither ``repair_design`` on the routed database nor sizing up their drivers has cured them.
+- Flat timing of both levels on their extracted parasitics finds 174.7 ps of clock skew across the hierarchy against 120 ps, where sign-off's timing of the top with the partition's views passes.
 - The partition's equivalence passes with 2,085 of 25,334 compare points (the lanes' ``hold`` registers) resting on 20,000 random cycles rather than a proof.

@@ -56,3 +56,10 @@ phase-strap-offset,2026-12-22,phase,signoff,11.74,,8.09,,0,,,M5 straps at offset
 top-fourth-pass-a,2026-12-22,top,8_eco,-41.5,,8.6,,,,,top rebuilt on the partition of phase-strap-offset with an M2-M7 via cut pitch of 0.078 um (not on main): setup misses from out_ready to the output stream's clock gate enables; the gates' clocks come about 147 ps before the registers' mean arrival
 top-fourth-pass-b,2026-12-22,top,5_cts,-66.0,,1.9,,,,,as top-fourth-pass-a with the first buffer level behind each gate whose enable misses moved ahead of the gate (182 levels at 171 gates; -84.1 ps without): out_ready paths leave the worst list; not routed before the landing time
 phase-signoff-4,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,whole run on the partition with its M5 straps at an offset of 0.86 um (flow/phase/pdn.tcl): SIGNOFF PASS with 27 checks; 103.64 mW; IR VDD 0.581% and VSS 0.493% at clkbuf_leaf_75__008866_
+top-fifth-pass-a,2026-12-22,top,8_eco,4.5,,4.6,,0,,,top on the partition of phase-signoff-4 with M7 every 10.8 um and the M2-M7 cut pitch of 0.078 um; clock gates whose enable misses 30 ps get buffer levels moved ahead of them in up to three rounds (208 levels; one round left -7.3 ps at an out_ready gate enable)
+top-fifth-pass-b,2026-12-22,top,8_eco,5.4,,8.5,,0,,,as a with M7 every 5.4 um (117 levels moved in one round): ECO met in one round; sign-off ir alone 1.98% VDD and 1.92% VSS against 1.8% (918 s); the layout of the whole run top-signoff-3
+top-fifth-pass-c,2026-12-22,top,8_eco,-57.3,,8.2,,0,,,as b with 26 M7 straps added at row ends: global route -259 ps from congestion at the memory pin edges (x 374 um); taken back
+top-fifth-pass-d,2026-12-22,top,6_groute,-223.3,,,,,,,as the final layout with 19 M7 straps placed 1.4 to 2.6 um from row ends (every point of a row within 2.6 um of a via stack of each net): global route crowded at the line-buffer memories' pin edges (x 288 um; 2083 congestion entries); stopped before detailed routing and taken back
+top-signoff-3-b,2026-12-22,top,signoff,,,,,,,,whole run on layout top-fifth-pass-b stopped after 40 minutes: clocks failed on the port skew (60.1 ps against 35.5 ps at SS; the input queue's entry 0 behind a gate whose feed carried three memory clock pins); slack 39 of 39 and electrical 21 slew pins as in top-signoff-3
+top-signoff-3,2026-12-22,top,signoff,6.1,,8.3,,104,78567,12219,whole run on the layout of 1a1c9ed (FAIL): 23 checks pass with timing in both modes at every corner (setup +6.1 ps SS; hold +8.3 ps FF) and clocks (port skew 25.4 ps); ir passes its limit but fails on its two pending rows that had no miss under them; drc fails M5.W.3 (104 markers; V6.S.1-2-3 and M4.S.2 gone); 21 slew pins; tool rows equiv/rtl/mutants
+own-checks-4,2026-12-22,both,checks,,,,,,,,own checks on the layout of 1a1c9ed: equiv-top EQUIVALENT; scan 8 of 8; xreset 4 of 4; flat insertion 538.2 ps pass, skew 174.7 ps FAIL, setup +5.4 and across +54.5 ps, hold +7.8 ps FF; gating 96.0%; SLVT 18.2%; idle 6.7% and half 54.0% of full load
