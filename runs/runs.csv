@@ -62,4 +62,7 @@ top-fifth-pass-c,2026-12-22,top,8_eco,-57.3,,8.2,,0,,,as b with 26 M7 straps add
 top-fifth-pass-d,2026-12-22,top,6_groute,-223.3,,,,,,,as the final layout with 19 M7 straps placed 1.4 to 2.6 um from row ends (every point of a row within 2.6 um of a via stack of each net): global route crowded at the line-buffer memories' pin edges (x 288 um; 2083 congestion entries); stopped before detailed routing and taken back
 top-signoff-3-b,2026-12-22,top,signoff,,,,,,,,whole run on layout top-fifth-pass-b stopped after 40 minutes: clocks failed on the port skew (60.1 ps against 35.5 ps at SS; the input queue's entry 0 behind a gate whose feed carried three memory clock pins); slack 39 of 39 and electrical 21 slew pins as in top-signoff-3
 top-signoff-3,2026-12-22,top,signoff,6.1,,8.3,,104,78567,12219,whole run on the layout of 1a1c9ed (FAIL): 23 checks pass with timing in both modes at every corner (setup +6.1 ps SS; hold +8.3 ps FF) and clocks (port skew 25.4 ps); ir passes its limit but fails on its two pending rows that had no miss under them; drc fails M5.W.3 (104 markers; V6.S.1-2-3 and M4.S.2 gone); 21 slew pins; tool rows equiv/rtl/mutants
-own-checks-4,2026-12-22,both,checks,,,,,,,,own checks on the layout of 1a1c9ed: equiv-top EQUIVALENT; scan 8 of 8; xreset 4 of 4; flat insertion 538.2 ps pass, skew 174.7 ps FAIL, setup +5.4 and across +54.5 ps, hold +7.8 ps FF; gating 96.0%; SLVT 18.2%; idle 6.7% and half 54.0% of full load
+own-checks-4,2026-12-22,both,checks,,,,,,,,own checks on the layout of 1a1c9ed: equiv-top EQUIVALENT; scan 8 of 8; xreset 4 of 4; flat insertion 538.2 ps pass, skew 174.7 ps FAIL, setup +5.4 and across +54.5 ps, hold +7.8 ps FF; gating 96.0%; SLVT 18.2%; idle 6.7% and half 54.0% of full load; drop at 1.25 x full load 2.77% VDD and 2.33% VSS pass (top power run after phase-signoff-5)
+ci-dry-run-6,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 181341d with an empty home: .ci/run exit 0 in 22 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed); top flow checks 10 of 10
+phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,second whole run on the same partition layout (out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks, record 22 of 22 figures equal to phase-signoff-4; made so that the top power run counts the partition at the power of its own run, after partial power runs of the partition
+top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc
