@@ -1,3 +1,5 @@
+// The stronger clock gate that the layout puts where a buffer level moves ahead of a
+// gate: the same function as ICGx1_ASAP7_75t_L.
 module ICGx3_ASAP7_75t_L (
   input  logic ENA,
   input  logic SE,
@@ -5,14 +7,6 @@ module ICGx3_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  // latch open while the clock is low
-  always_latch begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_L u_cell (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK));
 
 endmodule
