@@ -66,3 +66,4 @@ own-checks-4,2026-12-22,both,checks,,,,,,,,own checks on the layout of 1a1c9ed: 
 ci-dry-run-6,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 181341d with an empty home: .ci/run exit 0 in 22 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed); top flow checks 10 of 10
 phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,second whole run on the same partition layout (out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks, record 22 of 22 figures equal to phase-signoff-4; made so that the top power run counts the partition at the power of its own run, after partial power runs of the partition
 top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc
+ci-dry-run-7,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 7016d30 with an empty home: .ci/run exit 0 in 15 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed)

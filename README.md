@@ -65,7 +65,7 @@ Closed:
 - The top's timing, clocks and drop in its whole sign-off run (top-signoff-3): setup from `out_ready` to the output stream's clock gates, which missed by 41.5 ps after the ECO (flow timer, fourth pass), passes since the tree stage moves a buffer level ahead of a gate whose enable misses; the port skew passes since each register branch takes one memory clock pin at most; the drop passes with M7 straps every 5.4 um (Top: fifth pass, the strap pitch, the clock gates and the memory clocks).
 - The V6.S.1-2-3 and M4.S.2 DRC markers of the second whole run are gone (top-signoff-3).
 - Own checks, each seen to fail on a bad input: equivalence of the final netlists to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load, flat timing across the hierarchy, and a mutant that the sign-off mutation check draws but does not carry.
-- CI: a dry run of `.ci/run` on a clean clone of commit `181341d` with an empty home folder ended with exit 0 in 22 minutes and rebuilt the same partition and top DEF files as the local build (ci-dry-run-6).
+- CI: dry runs of `.ci/run` on clean clones of commits `181341d` and `7016d30` with an empty home folder ended with exit 0 in 22 and 15 minutes and rebuilt the same partition and top DEF files as the local build (ci-dry-run-6 and -7).
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - DRC of the top (509 of 2,542 windows) fails on M5.W.3 with 104 markers: where an M7 strap stands over a row's end, the power grid's via stack from the M2 rails is cut to the rails' part of the strap (0.434 um), and its M5 pad (0.336 um) is 14 times the M5 minimum width, which the rule forbids. With straps every 10.8 um none stood over a row end in the windows drawn. It needs a grid change and another whole run.
