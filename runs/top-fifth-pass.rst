@@ -42,3 +42,16 @@ The first whole run on layout **b** failed the port skew: the 256 registers of t
 Three memories' clock pins hung on the feed of that entry's gate, as in the third pass.
 Each register branch now takes one memory at most: the port skew is then 25.4 ps at SS (sign-off clocks alone, 16 of 16 items), and the ECO still ends at +5.4 ps setup and +8.6 ps hold.
 That run was stopped, and the whole run that follows is on this layout.
+
+Row ends under straps (not on main)
+-----------------------------------
+
+- **e**: the whole top run found M5.W.3 at via stacks that row ends cut (Sign-off: third whole runs of both levels).
+  No strap offset keeps every row end clear of the straps: at the best offset an end lies 0.242 um from a strap centre, and the strap's half width is 0.272 um.
+  In this trial the floorplan shortens each row whose end lies under a strap, or within 0.1 um of one, to the strap's edge (3,345 rows).
+  The ECO ended at +4.9 ps setup and +8.6 ps hold, with no router marker.
+  Sign-off ir alone passed 2 of 2.
+  Its drc had drawn 137 of 509 windows when the session ended, so DRC on this layout is not measured.
+  A reading of the deck's reports in those windows found no M5.W.3 marker, against 20 in the same windows on the layout of ``1a1c9ed``.
+  The flow view counted 28 slew pins, against 21.
+  The change is not on main: it needs a whole run.

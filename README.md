@@ -16,7 +16,7 @@ The partition `deconv_phase` is signed off: its whole sign-off run ends SIGNOFF 
 The top `gromwell_deconv` passes 23 checks in its whole sign-off run (run top-signoff-3): timing in both modes at every corner (setup +6.1 ps at SS, hold +8.3 ps at FF), clocks with the port skew, the static drop (1.63% on VDD and 1.37% on VSS against 1.8%), LVS, gate-level simulation, crossings, power and coverage.
 It ends FAIL on DRC, whose 104 M5.W.3 markers sit at power-grid via stacks that row ends cut, and on the drop's two pending rows, which no longer had a miss under them and are gone; slew (21 pins) and the tool rows stay open, as the record [Sign-off: third whole runs of both levels](runs/signoff-third-full-pass.rst) gives.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
-The layouts behind the figures are those that `make` builds from commit `1a1c9ed`; later commits change only documents, records and the pending list.
+The layouts behind the figures are those that `make` builds from commit `1a1c9ed`; later commits change only documents, records, the pending list and the ICGx3 simulation model, which now instantiates the ICGx1 model.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
 
