@@ -67,4 +67,4 @@ ci-dry-run-6,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 181341d with an emp
 phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,second whole run on the same partition layout (out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks, record 22 of 22 figures equal to phase-signoff-4; made so that the top power run counts the partition at the power of its own run, after partial power runs of the partition
 top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc
 ci-dry-run-7,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 7016d30 with an empty home: .ci/run exit 0 in 15 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed)
-top-fifth-pass-e,2026-12-22,top,8_eco,4.9,,8.6,,0,,,trial not on main: rows whose end lies under an M7 strap (within 0.1 um) give up the sites up to the strap edge (3345 rows trimmed at the floorplan); ECO +4.9 ps setup and +8.6 ps hold; sign-off ir alone PASS 2 of 2; its drc had drawn 137 of 509 windows when the session ended, and those windows hold no M5.W.3 marker by a reading of the deck reports (20 on the layout of 1a1c9ed); 28 slew pins in the flow view against 21
+top-fifth-pass-e,2026-12-22,top,8_eco,4.9,,8.6,,0,,,trial not on main: rows whose end lies under an M7 strap (within 0.1 um) give up the sites up to the strap edge (3345 rows trimmed at the floorplan); ECO +4.9 ps setup and +8.6 ps hold; sign-off ir alone PASS 2 of 2; its drc had drawn 137 of 509 windows when this record was written, and those windows hold no M5.W.3 marker by a reading of the deck reports (20 on the layout of 1a1c9ed); 28 slew pins in the flow view against 21

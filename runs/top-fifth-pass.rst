@@ -51,7 +51,7 @@ Row ends under straps (not on main)
   In this trial the floorplan shortens each row whose end lies under a strap, or within 0.1 um of one, to the strap's edge (3,345 rows).
   The ECO ended at +4.9 ps setup and +8.6 ps hold, with no router marker.
   Sign-off ir alone passed 2 of 2.
-  Its drc had drawn 137 of 509 windows when the session ended, so DRC on this layout is not measured.
+  Its drc had drawn 137 of 509 windows when this record was written, so DRC on this layout is not measured.
   A reading of the deck's reports in those windows found no M5.W.3 marker, against 20 in the same windows on the layout of ``1a1c9ed``.
   The flow view counted 28 slew pins, against 21.
   The change is not on main: it needs a whole run.

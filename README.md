@@ -32,7 +32,7 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 | partition utilization at the floorplan | 62% starting figure | 60.0% | `make floorplan-phase` (floorplan unchanged since phase-signoff-2) |
 | partition DRC, LVS | clean | clean | partition sign-off (phase-signoff-4) |
 | top DRC, LVS | clean | LVS clean; DRC fails M5.W.3 (104 markers in 509 of 2,542 windows, at power-grid via stacks cut by row ends), listed as pending | top sign-off (top-signoff-3) |
-| top placed setup slack at SS | within about 5% of the period | +8.8 ps | `make top`, flow timer (top-fifth-pass-b with the memory-clock change, layout of 1a1c9ed) |
+| top placed setup slack at SS | within about 5% of the period | +8.8 ps | `make top`, flow timer (layout of 1a1c9ed) |
 | top setup and hold slack | at least 0 | setup +6.1 ps (func, SS), hold +8.3 ps (FF); every mode and corner passes | top sign-off (top-signoff-3) |
 | top port skew | at most 35.5 ps | 25.4 ps (SS) | top sign-off (top-signoff-3) |
 | top router markers | 0 | 0 after detailed routing and after the ECO; flow checks 10 of 10 | `make top`, `make test-top` (layout of 1a1c9ed) |
