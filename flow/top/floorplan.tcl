@@ -235,6 +235,45 @@ foreach row [$block getRows] {
     }
 }
 
+# A row that ends under an M7 strap gets a via stack cut to the rails' part of the strap,
+# whose M5 pad can break M5.W.3: such rows give up the sites up to the strap's edge.
+set trim_margin 0.1
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [expr {[$box xMin] / double($dbu)}]
+    set high [expr {[$box xMax] / double($dbu)}]
+    set cut_low 0
+    set cut_high 0
+    set step [expr {$strap_width + $strap_spacing}]
+    foreach end [list $low $high] side {low high} {
+        set k [expr {round(($end - $strap_offset) / $step)}]
+        set centre [expr {$strap_offset + $k * $step}]
+        set span_low [expr {$centre - $strap_width / 2.0 - $trim_margin}]
+        set span_high [expr {$centre + $strap_width / 2.0 + $trim_margin}]
+        if {$end <= $span_low || $end >= $span_high} continue
+        if {$side eq "low"} {
+            set cut_low [expr {int(ceil(($span_high - $low) * $dbu / $site_width))}]
+        } else {
+            set cut_high [expr {int(ceil(($high - $span_low) * $dbu / $site_width))}]
+        }
+    }
+    if {$cut_low == 0 && $cut_high == 0} continue
+    set sites [expr {[$row getSiteCount] - $cut_low - $cut_high}]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [expr {$x + $cut_low * $site_width}] $y $orient HORIZONTAL \
+            $sites $site_width
+    }
+    incr trimmed
+}
+puts "floorplan: $trimmed rows trimmed clear of the M7 straps"
+
 # well taps; the halo keeps rows clear of the partitions and macros
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $keepout -halo_width_y $keepout
