@@ -102,7 +102,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sha
 	$(call top_stage,flow/top/cts.tcl,5_cts,slow fast)
 
 $(TOP_DIR)/6_groute.sha: $(TOP_DIR)/5_cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/groute.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES)
+	@$(STAMP) $@ $< flow/top/groute.tcl flow/top/repeaters.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES)
 
 $(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.sha
 	$(call top_stage,flow/top/groute.tcl,6_groute,slow fast)

@@ -110,11 +110,16 @@ flow_hook groute
 
 report_stage 6_groute_before_repair
 
+global_route -start_incremental
+# Nets that run round a partition get repeaters along their route.
+source [file dirname [info script]]/repeaters.tcl
+repeat_detours 100 BUFx4_ASAP7_75t_R
+estimate_parasitics -global_routing
+
 # Setup repair here sized thousands of cells down and left the worst slack three times
 # worse than it found it, so this stage repairs hold alone.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 estimate_parasitics -global_routing
