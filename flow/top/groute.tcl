@@ -113,7 +113,13 @@ report_stage 6_groute_before_repair
 global_route -start_incremental
 # Nets that run round a partition get repeaters along their route.
 source [file dirname [info script]]/repeaters.tcl
+# The scan enable and test mode trees are held constant by case analysis, which hides
+# their slew; it is lifted here as at placement (sign-off found 0.366 ns at a clock
+# gate's test enable, on a scan enable branch 189 um long from a BUFx2).
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
 repeat_detours 100 BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
 # Setup repair here sized thousands of cells down and left the worst slack three times

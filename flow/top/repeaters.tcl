@@ -10,6 +10,7 @@
 
 namespace eval repeaters {
     variable step 2.0
+    variable sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}
 }
 
 # Occupancy grid of the core: 1 where a partition stands (no route, no cell), 2 where a
@@ -168,6 +169,7 @@ proc repeat_detours {spacing cell} {
         if {$name ni $nets} { lappend nets $name }
     }
     set added 0
+    set resized 0
     set skipped {}
     foreach name $nets {
         set dbnet [$block findNet $name]
@@ -194,7 +196,23 @@ proc repeat_detours {spacing cell} {
             if {$length > $longest} { lassign [list $length $path] longest farthest }
         }
         if {![llength $far] || $longest < 1.5 * $spacing} {
-            lappend skipped "$name ([format %.0f $longest] um)"
+            # a short net whose driver is too weak: the driver, a buffer, is sized up
+            set driver_cell [get_cells -of_objects $driver]
+            set master [get_property $driver_cell ref_name]
+            regexp {^([^_]+)(_.*)$} $master -> base flavor
+            set i [lsearch -exact $repeaters::sizes $base]
+            if {$i >= 0 && $i < [llength $repeaters::sizes] - 1} {
+                set dbinst [$block findInst [get_full_name $driver_cell]]
+                set kept_inst [$dbinst isDoNotTouch]
+                $dbinst setDoNotTouch 0
+                set larger [lindex $repeaters::sizes [expr {min($i + 2, [llength $repeaters::sizes] - 1)}]]$flavor
+                $dbinst swapMaster [[ord::get_db] findMaster $larger]
+                $dbinst setDoNotTouch $kept_inst
+                puts [format "repeaters: %s, %.0f um, driver %s sized up from %s" $name $longest [get_full_name $driver_cell] $master]
+                incr resized
+            } else {
+                lappend skipped "$name ([format %.0f $longest] um)"
+            }
             continue
         }
         # repeater places along the path, each moved on to the nearest placeable cell
@@ -255,6 +273,6 @@ proc repeat_detours {spacing cell} {
     foreach entry $skipped {
         puts "repeaters: left $entry"
     }
-    puts "repeaters: $added repeaters on [expr {[llength $nets] - [llength $skipped]}] nets"
+    puts "repeaters: $added repeaters on [expr {[llength $nets] - [llength $skipped] - $resized}] nets, $resized drivers sized up"
     return $added
 }
