@@ -115,7 +115,7 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_route.sha
 
 # The last setup misses are repaired on the routed database, with its parasitics.
 $(TOP_DIR)/8_eco.sha: $(TOP_DIR)/7_route.odb FORCE
-	@$(STAMP) $@ $< flow/top/eco.tcl flow/top/finish.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/top/clock_fixes.tcl flow/top/finish.tcl $(TOP_FLOW_FILES) $(TOP_FLOW_VALUES) --value "$(FILL_CELLS)"
 
 $(TOP_DIR)/8_eco.odb: $(TOP_DIR)/8_eco.sha
 	$(call top_stage,flow/top/eco.tcl,8_eco,slow fast)

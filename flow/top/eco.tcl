@@ -1,9 +1,13 @@
 source [file dirname [info script]]/../common/load.tcl
 source [file dirname [info script]]/../common/report.tcl
 source [file dirname [info script]]/finish.tcl
+source [file dirname [info script]]/clock_fixes.tcl
 
 # settings
-set setup_margin 5
+set setup_margin 10
+# Sign-off read setup 5 to 8 ps below the flow's final figure (-4.2 ps where the flow
+# read +1.4 ps), so the rounds go on until the flow reads this much.
+set setup_goal 6
 set hold_margin 3
 
 # The routed database with its extracted parasitics, at both corners.
@@ -19,11 +23,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # routing can take back what the repair won on the global routes (one round ended at
 # -6.5 ps after +7.3 ps before routing), so a second round starts from the extracted
 # result when setup or hold still misses.
-set rounds 2
-proc eco_round {} {
-    global setup_margin hold_margin
+# The clock fixes come first: clock gates with many buffers behind them are cloned and
+# slow clock drivers sized up in round 1, and in round 2, on the extracted result of
+# round 1, a buffer ahead of a gate with room on its enable and late registers is taken
+# out. Round 3 follows when setup or hold still misses.
+set rounds 4
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc eco_round {round} {
+    global setup_margin hold_margin clock_sizes
     remove_fillers
     global_route -start_incremental -allow_congestion
+    if {$round == 1} {
+        clone_heavy_gates 2
+        size_up_clock_drivers 85 $clock_sizes
+    } elseif {$round == 2} {
+        bypass_late_gates 10 30
+    }
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
     detailed_placement
@@ -31,11 +46,11 @@ proc eco_round {} {
     global_route -end_incremental -allow_congestion
 }
 for {set round 1} {$round <= $rounds} {incr round} {
-    eco_round
+    eco_round $round
     flow_hook eco
     finish_route 8_eco
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts "eco: round $round ends at [format %.1f $setup] ps setup and [format %.1f $hold] ps hold"
-    if {$setup >= 0 && $hold >= 0} break
+    if {$round >= 2 && $setup >= $setup_goal && $hold >= 0} break
 }
