@@ -259,3 +259,170 @@ proc strengthen_late_gates {limit} {
     puts [format "clock fixes: registers over %.0f ps after the mean (%.1f ps): %d clock gates made stronger" \
         $limit $mean $gates]
 }
+
+# Skew across the hierarchy counts the latest late arrival of any register or memory
+# against the earliest early one, partitions included. A partition's sinks arrive from
+# inside_early to inside_late after its clock pin as the flow reads that pin, so they
+# span a known range; the top's sinks are kept in a window of the limit less twice the
+# margin, centred on that range. Times are at the slow corner with its derates.
+proc clock_window {pin} {
+    with_output_to_variable text { report_arrival -scene slow $pin }
+    if {[regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+proc flat_window {partition inside_early inside_late limit margin below} {
+    set block [ord::get_db_block]
+    set least 1e30
+    set most -1e30
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        set times [clock_window [get_pins [$inst getName]/clk]]
+        if {![llength $times]} continue
+        lassign $times early late
+        set least [expr {min($least, $early + $inside_early)}]
+        set most [expr {max($most, $late + $inside_late)}]
+    }
+    set floor [expr {$least - $below}]
+    set ceiling [expr {$floor + $limit - 2.0 * $margin}]
+    puts [format "clock fixes: partition sinks %.1f to %.1f ps; top sinks kept within %.1f to %.1f ps" \
+        $least $most $floor $ceiling]
+    return [list $floor $ceiling]
+}
+
+# Early sinks: a clock buffer whose loads all arrive before the floor gets a buffer ahead
+# of it; any other early sink gets buffers in front of its clock pin, each taken as step ps
+# of early delay. The output banks' memories sit two levels up the tree and arrived up to
+# 41 ps before the floor.
+# Late sinks: a clock buffer with one load behind another buffer or a gate is taken out,
+# and any other driver of a late sink sized up two steps: the memory test's registers sat
+# behind a gate, a buffer and a buffer each for one register, 10 to 17 ps after the
+# ceiling, and sizing those up gained 10 ps and loaded the buffer above them.
+proc insert_clock_buffer {iterm cell name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set out [odb::dbNet_create $block "${name}_clk"]
+    $out setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $net setDoNotTouch $kept
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+proc size_up {inst sizes steps} {
+    set master [[$inst getMaster] getName]
+    # a clock gate becomes the stronger gate that the simulation models hold
+    if {[string match ICG* $master]} { set sizes {ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L} }
+    set i [lsearch -exact $sizes $master]
+    if {$i < 0 || $i == [llength $sizes] - 1} { return "" }
+    set larger [lindex $sizes [expr {min($i + $steps, [llength $sizes] - 1)}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    return $larger
+}
+proc clock_loads_of {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend pins $iterm }
+    }
+    return $pins
+}
+proc bypass_single_load {inst} {
+    set loads [clock_loads_of $inst]
+    if {[llength $loads] != 1} { return 0 }
+    set in [[$inst findITerm A] getNet]
+    set feeder ""
+    foreach iterm [$in getITerms] {
+        if {[$iterm isOutputSignal]} { set feeder [[$iterm getInst] getMaster] }
+    }
+    if {$feeder eq "" || ![string match {[BI][UC][FG]*} [$feeder getName]]} { return 0 }
+    set out [[$inst findITerm Y] getNet]
+    set kept [$in isDoNotTouch]
+    $in setDoNotTouch 0
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $in
+    $in setDoNotTouch $kept
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    return 1
+}
+proc balance_top_sinks {partition window cell step sizes late} {
+    lassign $window floor ceiling
+    set block [ord::get_db_block]
+    set early_pins {}
+    set late_drivers {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $partition} continue
+        set times [clock_window $pin]
+        if {![llength $times]} continue
+        lassign $times early latest
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set driver [expr {[llength $driver] ? [get_full_name [get_cells -of_objects $driver]] : ""}]
+        if {$early < $floor} {
+            dict lappend early_pins $driver [list $inst [lindex [split $name /] end] $early]
+        } elseif {$late && $latest > $ceiling && $driver ne ""} {
+            dict set late_drivers $driver [format "%s at %.1f ps late" $name $latest]
+        }
+    }
+    set groups 0
+    set pins 0
+    set added 0
+    dict for {driver entries} $early_pins {
+        set inst [expr {$driver eq "" ? "NULL" : [$block findInst $driver]}]
+        set whole [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] &&
+            [llength [clock_loads_of $inst]] == [llength $entries]}]
+        set least [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
+        if {$whole} {
+            set count [expr {int(ceil(($floor - $least) / $step))}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_clock_buffer [$inst findITerm A] $cell "clkdelay_[incr ::clock_delay_count]"
+            }
+            puts [format "clock fixes: %s with %d early sinks from %.1f ps: %d buffers ahead of it" \
+                $driver [llength $entries] $least $count]
+            incr groups
+            incr added $count
+            continue
+        }
+        foreach entry $entries {
+            lassign $entry sink pin early
+            set count [expr {int(ceil(($floor - $early) / $step))}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_clock_buffer [$sink findITerm $pin] $cell "clkdelay_[incr ::clock_delay_count]"
+            }
+            puts [format "clock fixes: %s/%s at %.1f ps early: %d buffers ahead of it" [$sink getName] $pin $early $count]
+            incr pins
+            incr added $count
+        }
+    }
+    set bypassed 0
+    set sized 0
+    dict for {name sink} $late_drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && [bypass_single_load $inst]} {
+            puts "clock fixes: $name ($master) ahead of $sink taken out"
+            incr bypassed
+            continue
+        }
+        set larger [size_up $inst $sizes 2]
+        if {$larger eq ""} {
+            puts "clock fixes: $name ($master) ahead of $sink left as it is"
+            continue
+        }
+        puts "clock fixes: $name ahead of $sink sized up from $master to $larger"
+        incr sized
+    }
+    puts "clock fixes: $groups clock buffers and $pins sinks delayed by $added buffers; of the late sinks' drivers $bypassed taken out and $sized sized up"
+}
+set ::clock_delay_count 0
