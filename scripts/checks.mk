@@ -5,7 +5,7 @@ CHECKS_DIR = $(BUILD)/checks
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: equiv-phase equiv-top check-scan-phase check-scan-top check-xreset check-xreset-rtl
+.PHONY: equiv-phase equiv-top equiv-top-routed check-scan-phase check-scan-top check-xreset check-xreset-rtl
 .PHONY: check-xreset-phase check-xreset-top test-checks equiv-phase-swapped check-scan-phase-broken
 .PHONY: equiv-netlist check-scan-netlist check-xreset-design synth-sample
 
@@ -49,6 +49,15 @@ equiv-phase: $(PHASE_FINAL_NETLIST)
 # RTL's order: scan_in into P0 and each partition's scan_out into the next.
 equiv-top: $(TOP_FINAL_NETLIST)
 	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_FINAL_NETLIST),$(CHECKS_DIR)/equiv_top,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3)
+
+# The top's routed netlist ahead of the ECO. On the final netlist the checker finds no
+# relation between the registers and the RTL's and ends with no answer (listed in the
+# README); this one it proves.
+TOP_ROUTED_NETLIST = $(TOP_DIR)/7_route.v
+$(TOP_ROUTED_NETLIST): $(TOP_DIR)/7_route.odb ;
+
+equiv-top-routed: $(TOP_ROUTED_NETLIST)
+	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_ROUTED_NETLIST),$(CHECKS_DIR)/equiv_top_routed,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3)
 
 # scan shift: $(call scan_run,TOP,NETLISTS,CHAINS,BLOCK_CHAINS,CLOCKS,HOLDS,DIR)
 define scan_run
@@ -142,5 +151,5 @@ check-mutant-stand-in:
 check-mutant-stand-in-unmutated:
 	! $(PYTHON) scripts/check_mutant_stand_in.py --out $(CHECKS_DIR)/mutant_stand_in_unmutated --unmutated
 
-TEST_TARGETS += equiv-phase check-scan-phase check-xreset check-mutant-stand-in
+TEST_TARGETS += equiv-phase equiv-top-routed check-scan-phase check-xreset check-mutant-stand-in
 CLEAN_DIRS += $(CHECKS_DIR)
