@@ -68,3 +68,19 @@ phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,second whole run o
 top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc
 ci-dry-run-7,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 7016d30 with an empty home: .ci/run exit 0 in 15 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed)
 top-fifth-pass-e,2026-12-22,top,8_eco,4.9,,8.6,,0,,,trial not on main: rows whose end lies under an M7 strap (within 0.1 um) give up the sites up to the strap edge (3345 rows trimmed at the floorplan); ECO +4.9 ps setup and +8.6 ps hold; sign-off ir alone PASS 2 of 2; its drc had drawn 137 of 509 windows when this record was written, and those windows hold no M5.W.3 marker by a reading of the deck reports (20 on the layout of 1a1c9ed); 28 slew pins in the flow view against 21
+top-sixth-pass-a,2026-12-23,top,8_eco,4.9,,8.6,,0,,,commit 6c0ff22: rows whose end lies under an M7 strap (within 0.1 um) shortened to the strap edge (3345 rows); ECO +4.9 ps setup and +8.6 ps hold; the flow view lists 27 slew pins and one load miss (nets round u_phase0)
+top-sixth-drc,2026-12-23,top,signoff,,,,,0,,,drc alone on layout a (54 minutes): 0 violations in 509 of 2542 windows; FAIL only on the M5.W.3 pending row with no miss under it (row removed)
+top-sixth-pass-b,2026-12-23,top,7_route,-832.4,-208421.1,6.0,,2074,,,trial: repair_design on the global routes inserted 15718 buffers in 12215 nets; detailed routing left 2074 faults that extraction refused; taken back
+top-sixth-pass-c,2026-12-23,top,7_route,-794.2,,1.5,,,,,trial: as b with -max_wire_length 1000: 20859 buffers; taken back
+top-sixth-pass-d,2026-12-23,top,8_eco,4.9,,8.6,,0,,,commit ddf7a3d: repeaters (BUFx4 every 100 um) along the shortest path round the partitions on nets over the slew or load limit at global route: 99 repeaters on 38 nets; no slew or load miss in the flow view after the ECO
+top-signoff-4,2026-12-23,top,signoff,-3.0,,8.4,,0,82007,12519,whole run on layout d (commit 763cb7e; FAIL): 23 checks pass with drc (0 violations) and ir (1.45% at 555.1 mW); electrical fails at clockgate$_17/SE 0.366 ns (scan enable branch); setup -3.0 ps SS in_valid to line_buffer ready_q; clocks port skew 70.9 ps SS and clock-pin slew 77.6 ps TT; tool rows open
+top-sixth-pass-e,2026-12-23,top,8_eco,-17.3,,7.2,,0,,,trial: gates driving more than three buffers cloned at the tree stage (6 copies); ECO -17.3 ps after two rounds; taken back
+top-sixth-pass-f,2026-12-23,top,8_eco,5.0,,4.1,,0,,,trial: clock fixes in the ECO (clones of at most 3 buffers; clock drivers over 85 ps sized; bypass margin 15 ps): sign-off clocks alone pass (port skew 34.2 ps SS) but slack -4.2 ps SS (17 endpoints); with rounds until +6 ps: slack +5.2 ps, port skew 36.0 ps FAIL
+top-sixth-pass-g,2026-12-23,top,8_eco,9.6,,8.7,,0,,,trial: clones of at most 2 buffers: slack +4.1 ps, port skew 37.0 ps FAIL (entry 0 buffer kept); late-leaf sizing and stronger small gates made the port registers later and were left out
+top-sixth-pass-h,2026-12-23,top,8_eco,10.0,,4.7,,0,,,commit 463be73: clones of at most 2 buffers, bypass margin 10 ps, rounds until +6 ps (three rounds, two buffers taken out); sign-off slack, electrical and clocks alone pass: setup +5.5 ps, hold +4.4 ps, port skew 19.3 ps SS and 22.8 ps FF, clock slew 52.2 ps TT; flow checks 10 of 10
+phase-signoff-6,2026-12-23,phase,signoff,11.74,,8.09,,0,,9383,whole run on the partition rebuilt from a clean build folder (same layout; out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks and the figures of phase-signoff-5 (103.64 mW); made so that the top's levels check and power count the partition at its own run
+top-sixth-pass-i,2026-12-23,top,8_eco,10.0,,8.7,,0,,,trial: top sinks brought into a window for the skew across the hierarchy with delay buffers taken as 15 ps and late drivers sized up from round 1: flat skew 125.4 ps then 122.0 ps with the window centred (three buffers put a memory 105 ps later; parent sizing made a leaf 4 ps later); taken back
+top-sixth-pass-j,2026-12-23,top,8_eco,10.0,,8.7,,0,,,commit c2e03cb: window of 114 ps from 5 ps before the partitions' earliest sink; 9 leaves and 46 sinks delayed by 58 BUFx4 in round 1; one single-load leaf taken out and one driver sized up in round 2; make check-flat: insertion 501.0 ps and skew 112.4 ps pass; sign-off slack, electrical and clocks alone pass (setup +6.4 ps SS, hold +8.5 ps, clock-pin slew 59.2 ps TT)
+top-signoff-5,2026-12-23,top,signoff,6.4,,8.5,,0,83359,12621,whole run on layout j (commit c2e03cb; --record; 64 minutes at -j 8): SIGNOFF OPEN with 26 checks passed and only the tool rows open (mutants 24 of 30; equiv and rtl on the 32 partition scan_in pins; one undecided register); setup +6.4 ps SS in_data[247] to the input queue's entry 0; hold +8.5 ps FF; port skew 25.9 ps SS; clock-pin slew 59.2 ps TT; electrical 13 of 13; drc 0 violations in 509 windows; lvs; gatesim 24 of 24; ir 1.463% VDD and 1.480% VSS at 555.2 mW (estimate)
+own-checks-5,2026-12-23,both,checks,,,,,,,,own checks and power runs by load on the layout of c2e03cb after phase-signoff-6: equiv-top no answer (no relation between the registers found; 2270 without partner) and equiv-top-routed EQUIVALENT in 35 s; scan 8 of 8; xreset 4 of 4 and 2 of 2; flat insertion 501.0 ps and skew 112.4 ps pass, setup +10.4 ps and across +55.4 ps, hold +23.3 ps slow and +7.8 ps FF, across +26.2 ps FF; gating 96.01%; SLVT 17.19%; idle 7.0% and half 54.1% of full load, busy fraction 0.5038; drop at 1.25 x 2.555% VDD and 2.467% VSS pass; macros enabled in idle 0 of 76
+equiv-top-trials,2026-12-23,top,checks,,,,,,,,the equivalence checker on the final top netlists of 463be73 and c2e03cb: no answer with the reset named (mode replace and mode reset; 4 cycles; unset registers chosen after reset), with cloned clock gates allowed, with the 9 clones folded back into their gates, with registers paired, with clock gates read as enables, in mode settled, and with the hold buffer between the core reset synchronizer's stages taken out; the ECO with every clock fix left out gives a netlist without answer too, while the routed netlist ahead of the ECO proves in 35 to 43 s

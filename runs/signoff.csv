@@ -27,16 +27,16 @@ gromwell_deconv,bench_half_window_start_ns,35519.1
 gromwell_deconv,bench_idle_window_end_ns,4615.24
 gromwell_deconv,bench_idle_window_start_ns,2488.24
 gromwell_deconv,bench_pass_cycles_per_channel,1
-gromwell_deconv,cell_area_um2,12218.8
-gromwell_deconv,core_area_um2,250431
+gromwell_deconv,cell_area_um2,12621.1
+gromwell_deconv,core_area_um2,250276
 gromwell_deconv,die_area_um2,250431
-gromwell_deconv,excepted_endpoints,4770
+gromwell_deconv,excepted_endpoints,4788
 gromwell_deconv,exceptions,16
-gromwell_deconv,hold_slack_ns,0.008295
+gromwell_deconv,hold_slack_ns,0.00847
 gromwell_deconv,max_delays_ns,6.709
 gromwell_deconv,period_ns,0.709
-gromwell_deconv,power_mw,554.473
-gromwell_deconv,setup_slack_ns,0.006071
+gromwell_deconv,power_mw,555.227
+gromwell_deconv,setup_slack_ns,0.006397
 gromwell_deconv,synth_cells,41938
-gromwell_deconv,timed_endpoints,68851
-gromwell_deconv,wire_length_um,1.10108e+06
+gromwell_deconv,timed_endpoints,68869
+gromwell_deconv,wire_length_um,1.11527e+06
