@@ -152,5 +152,5 @@ Equivalence of the final netlist
 ``make equiv-top`` on the final top netlist ends with no answer (exit 2): the checker finds no relation between 2,270 registers and the RTL's, among them the 76 ``bist_fail`` registers, and asks for the reset.
 It did so on the layouts of ``463be73`` and ``c2e03cb`` alike, where it had proved the layout of ``763cb7e`` in 26 s.
 Trials on these netlists (run ``equiv-top-trials``), each ended with no answer: the reset named, in mode replace and in mode reset, held for 4 cycles, with registers that no reset sets chosen after it; copies of clock gates allowed; the nine clones folded back into their gates; registers paired one to one; clock gates read as enables; mode settled; the hold buffer that the ECO puts between the core reset synchronizer's stages taken out.
-The ECO run with every clock fix left out gave a netlist without answer as well, so the cause lies in what the ECO's repairs do on this layout rather than in the clock fixes; it is not found.
+The ECO run with every clock fix left out gave a netlist without answer as well, and so did the netlist after round 1 of the ECO with its clock fixes (1,672 BUFx2 added, most of them hold buffers, and 1,385 cells resized), as did round 1 with the setup margin of 5 ps that ``763cb7e`` used; so the cause lies in what the repairs do on this layout rather than in the clock fixes or the margin, and it is not found.
 The routed netlist ahead of the ECO proves in 35 s (``make equiv-top-routed``, now in CI), and the final netlist passes the sign-off gate-level simulation (24 of 24), the scan shift and the four-state reset check; the miss stays listed.

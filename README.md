@@ -67,7 +67,7 @@ Closed:
 - The top's sign-off apart from the tool rows (top-signoff-5): the M5.W.3 DRC markers are gone since rows that end under an M7 strap are shortened to its edge; the slew on nets that run round a partition is gone since they get repeaters along their route at global routing; the port skew and clock-pin slew pass since the ECO clones clock gates with many buffers behind them, sizes up slow clock drivers and takes out a buffer ahead of late gates with room on their enables (Top: sixth pass).
 - The clock skew across the hierarchy: 112.4 ps against 120 ps, since the ECO brings the top's registers and memories into the window that the partitions leave (Top: sixth pass, Skew across the hierarchy).
 - Own checks, each seen to fail on a bad input: equivalence of the netlists to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load, flat timing across the hierarchy, and a mutant that the sign-off mutation check draws but does not carry.
-- CI: dry runs of `.ci/run` on clean clones of commits `181341d` and `7016d30` with an empty home folder ended with exit 0 in 22 and 15 minutes and rebuilt the same partition and top DEF files as the local build (ci-dry-run-6 and -7).
+- CI: a dry run of `.ci/run` on a clean clone of commit `f6bce01` with an empty home folder ended with exit 0 in 15.5 minutes, rebuilt the same partition and top DEF files as the local build and proved the partition's final netlist and the top's routed netlist (ci-dry-run-8); later commits change records and documents only.
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The own equivalence check of the final top netlist (`make equiv-top`) ends with no answer: the checker finds no relation between 2,270 registers and the RTL's. Every trial of its settings failed the same way, as did a build of the ECO without the clock fixes; the routed netlist ahead of the ECO proves in 35 s (`make equiv-top-routed`, in CI), and the final netlist passes gate-level simulation (24 of 24), the scan shift and the four-state reset check (Top: sixth pass, Equivalence of the final netlist). CI therefore proves the partition's final netlist and the top's routed netlist, not the top's final one.
