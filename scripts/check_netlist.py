@@ -126,6 +126,54 @@ def connection(text, name, pin):
     return found[2]
 
 
+def pins(block_text):
+    head = re.match(r"\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\(", block_text)
+    body = block_text[head.end():]
+    found = {}
+    for match in re.finditer(r"\.\s*(\w+)\s*\(", body):
+        found[match.group(1)] = pin_connection(body, match.group(1))[2]
+    return found
+
+
+# A copy NAME<suffix>N of a cell, as the layout makes to share out its loads, goes back into
+# NAME: it must have NAME's cell and NAME's nets on every pin but the output, whose net then
+# joins NAME's. Both drive the same function, so the merged netlist has the function of the
+# copied one.
+def fold_copies(text, suffix, output):
+    copy_name = re.compile(r"^(.*)" + re.escape(suffix) + r"\d+$")
+    copies = []
+    for match in INSTANCE.finditer(text):
+        master, name = match.group(1), plain(match.group(2))
+        found = copy_name.match(name)
+        if master not in KEYWORDS and found:
+            copies.append((name, found.group(1)))
+    originals = set()
+    for name, original in copies:
+        start, end = instance_span(text, name)
+        copy_master = text[start:end].split()[0]
+        copy_pins = pins(text[start:end])
+        first, last = instance_span(text, original)
+        original_master = text[first:last].split()[0]
+        original_pins = pins(text[first:last])
+        if copy_master != original_master:
+            raise ValueError(f"copy {name} is a {copy_master}, {original} a {original_master}")
+        if output not in copy_pins or output not in original_pins:
+            raise ValueError(f"copy {name} or {original} has no pin {output}")
+        for pin in sorted(set(copy_pins) | set(original_pins)):
+            if pin != output and copy_pins.get(pin) != original_pins.get(pin):
+                raise ValueError(f"copy {name} differs from {original} on pin {pin}: "
+                                 f"{copy_pins.get(pin)} against {original_pins.get(pin)}")
+        net, kept = copy_pins[output], original_pins[output]
+        text = text[:start] + text[end + 1 if text[end:end + 1] == "\n" else end:]
+        text, count = re.subn(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", "", text, count=1, flags=re.M)
+        if count != 1:
+            raise ValueError(f"no wire declaration of {net}, the output of copy {name}")
+        text = re.sub(r"(?<![\w$\\])" + re.escape(net) + r"(?![\w$])", lambda match: kept, text)
+        originals.add(original)
+    print(f"{len(copies)} copies of {len(originals)} cells folded back")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the copy of a netlist that equivalence compares.")
     parser.add_argument("netlist")
@@ -137,6 +185,10 @@ def main():
                              "then each one's scan output into the next")
     parser.add_argument("--chain-pins", nargs=2, default=["scan_in", "scan_out"], metavar=("IN", "OUT"))
     parser.add_argument("--chain-port", default="scan_in")
+    parser.add_argument("--fold-copies", metavar="SUFFIX",
+                        help="cells named NAME<SUFFIX>N, copies of NAME, go back into NAME")
+    parser.add_argument("--fold-output", default="GCLK", metavar="PIN",
+                        help="the output pin of the copies whose net joins the original's")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -149,6 +201,9 @@ def main():
     for name in arguments.chain:
         text = reconnect(text, name, chain_in, source)
         source = connection(text, name, chain_out)
+
+    if arguments.fold_copies:
+        text = fold_copies(text, arguments.fold_copies, arguments.fold_output)
 
     for port in arguments.remove_output:
         text = remove_output(text, port)

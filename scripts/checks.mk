@@ -46,13 +46,14 @@ equiv-phase: $(PHASE_FINAL_NETLIST)
 	$(call equiv_check,$(PHASE),$(PHASE_RTL),$(PHASE_FINAL_NETLIST),$(CHECKS_DIR)/equiv_phase,clk,,$(PHASE_SYNTH_DIR)/stages)
 
 # The partitions stay boxes, compared at their pins, so their scan inputs go back to the
-# RTL's order: scan_in into P0 and each partition's scan_out into the next.
+# RTL's order: scan_in into P0 and each partition's scan_out into the next. The ECO's
+# copies of clock gates (NAME_cloneN, same cell and nets but the gated clock) go back into
+# their gates: with them the checker finds no relation between the registers behind them
+# and the RTL's, and ends with no answer.
 equiv-top: $(TOP_FINAL_NETLIST)
-	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_FINAL_NETLIST),$(CHECKS_DIR)/equiv_top,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3)
+	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_FINAL_NETLIST),$(CHECKS_DIR)/equiv_top,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3 --fold-copies _clone)
 
-# The top's routed netlist ahead of the ECO. On the final netlist the checker finds no
-# relation between the registers and the RTL's and ends with no answer (listed in the
-# README); this one it proves.
+# The top's routed netlist ahead of the ECO, in CI beside the final one.
 TOP_ROUTED_NETLIST = $(TOP_DIR)/7_route.v
 $(TOP_ROUTED_NETLIST): $(TOP_DIR)/7_route.odb ;
 
@@ -151,5 +152,5 @@ check-mutant-stand-in:
 check-mutant-stand-in-unmutated:
 	! $(PYTHON) scripts/check_mutant_stand_in.py --out $(CHECKS_DIR)/mutant_stand_in_unmutated --unmutated
 
-TEST_TARGETS += equiv-phase equiv-top-routed check-scan-phase check-xreset check-mutant-stand-in
+TEST_TARGETS += equiv-phase equiv-top-routed equiv-top check-scan-phase check-xreset check-mutant-stand-in
 CLEAN_DIRS += $(CHECKS_DIR)

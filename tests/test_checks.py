@@ -120,3 +120,55 @@ def test_equiv_swapped_gate_fails(sample_netlist, tmp_path):
     code, output = equivalence(swapped, sample_netlist.parent / "stages", tmp_path / "run")
     assert code != 0
     assert "equiv_sample: equivalence FAIL" in output
+
+
+FOLD_SAMPLE = """module fold_sample (clk, en, se, d, q);
+ input clk;
+ input en;
+ input se;
+ input [1:0] d;
+ output [1:0] q;
+ wire gclk;
+ wire \\g.u_cell_clone1_gclk ;
+ ICGx1_ASAP7_75t_L \\g.u_cell  (.ENA(en),
+    .GCLK(gclk),
+    .SE(se),
+    .CLK(clk));
+ ICGx1_ASAP7_75t_L \\g.u_cell_clone1  (.ENA(en),
+    .GCLK(\\g.u_cell_clone1_gclk ),
+    .SE(se),
+    .CLK(clk));
+ DFFHQNx1_ASAP7_75t_L r0 (.CLK(gclk),
+    .D(d[0]),
+    .QN(q[0]));
+ DFFHQNx1_ASAP7_75t_L r1 (.CLK(\\g.u_cell_clone1_gclk ),
+    .D(d[1]),
+    .QN(q[1]));
+endmodule
+"""
+
+
+def fold(text, folder):
+    source = folder / "net.v"
+    source.write_text(text)
+    copy = folder / "copy.v"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_netlist.py"), str(source), str(copy),
+                             "--fold-copies", "_clone"], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr, copy
+
+
+def test_fold_copies_of_a_gate(tmp_path):
+    code, output, copy = fold(FOLD_SAMPLE, tmp_path)
+    assert code == 0, output
+    assert "1 copies of 1 cells folded back" in output
+    text = copy.read_text()
+    assert "_clone" not in text
+    assert "r1 (.CLK(gclk )" in text
+
+
+def test_fold_refuses_a_copy_on_another_enable(tmp_path):
+    code, output, copy = fold(FOLD_SAMPLE.replace(" input se;", " input se;\n input en2;")
+                              .replace("_clone1  (.ENA(en)", "_clone1  (.ENA(en2)"), tmp_path)
+    assert code != 0
+    assert "differs from g.u_cell on pin ENA: en2 against en" in output
+    assert not copy.exists()
