@@ -149,8 +149,15 @@ Run ``own-checks-5``, after the power runs by load (``make power-runs-phase`` an
 Equivalence of the final netlist
 --------------------------------
 
-``make equiv-top`` on the final top netlist ends with no answer (exit 2): the checker finds no relation between 2,270 registers and the RTL's, among them the 76 ``bist_fail`` registers, and asks for the reset.
-It did so on the layouts of ``463be73`` and ``c2e03cb`` alike, where it had proved the layout of ``763cb7e`` in 26 s.
-Trials on these netlists (run ``equiv-top-trials``), each ended with no answer: the reset named, in mode replace and in mode reset, held for 4 cycles, with registers that no reset sets chosen after it; copies of clock gates allowed; the nine clones folded back into their gates; registers paired one to one; clock gates read as enables; mode settled; the hold buffer that the ECO puts between the core reset synchronizer's stages taken out.
-The ECO run with every clock fix left out gave a netlist without answer as well, and so did the netlist after round 1 of the ECO with its clock fixes (1,672 BUFx2 added, most of them hold buffers, and 1,385 cells resized), as did round 1 with the setup margin of 5 ps that ``763cb7e`` used; so the cause lies in what the repairs do on this layout rather than in the clock fixes or the margin, and it is not found.
-The routed netlist ahead of the ECO proves in 35 s (``make equiv-top-routed``, now in CI), and the final netlist passes the sign-off gate-level simulation (24 of 24), the scan shift and the four-state reset check; the miss stays listed.
+``make equiv-top`` on the final top netlist first ended with no answer (exit 2): the checker found no relation between 2,270 registers and the RTL's, among them the 76 ``bist_fail`` registers behind the register file's clock gate, and asked for the reset.
+It did so on the layouts of ``463be73`` and ``c2e03cb`` alike.
+Trials with its settings (run ``equiv-top-trials``) each ended with no answer: the reset named, in mode replace and in mode reset, held for 4 cycles, with registers that no reset sets chosen after it; copies of clock gates allowed (``cloned_gates``); registers paired one to one; clock gates read as enables; mode settled; ``test_mode`` held at 0 beside ``scan_en``.
+Several trials ran at three threads or with budgets of 300 to 900 s, and at those settings even the layout of ``763cb7e`` ended with no answer, which proves in 35 s at eight threads and the default budget; the bisection below ran at eight threads and the default budget.
+
+- The ECO of ``0d092ec`` (no clock fixes) and the ECO of ``c2e03cb`` with every clock fix left out, after round 1 and after round 3: EQUIVALENT in 34 s.
+- The ECO of ``c2e03cb`` with the gate copies alone: no answer after 11 minutes, with ``cloned_gates: allow`` as well.
+- The same netlist, and the final netlist of ``c2e03cb``, with the nine copies folded back into their three gates: EQUIVALENT in 30 s.
+
+A copy has its gate's cell and its gate's nets on the enable, test enable and clock, so folding it back leaves the function as it is.
+The equivalence copy of the netlist now does that (``scripts/check_netlist.py --fold-copies _clone``), after checking the cell and every pin but the gated clock, and refuses a copy that differs (tests in ``tests/test_checks.py``, one of them seen to fail on a copy on another enable).
+``make equiv-top`` then proves the final top netlist equal to the RTL in 44 s, with ``scan_en`` held at 0, and runs in CI beside the proof of the routed netlist ahead of the ECO (``make equiv-top-routed``, 35 s).

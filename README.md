@@ -14,9 +14,9 @@ The picture is the placed top of the layout of `c2e03cb`, drawn by `make picture
 **Not signed off.**
 The partition `deconv_phase` is signed off: its whole sign-off run ends SIGNOFF PASS with 28 checks (run phase-signoff-6, on the layout that phase-signoff-4 first signed off).
 The top `gromwell_deconv` ends its whole sign-off run SIGNOFF OPEN (run top-signoff-5): 26 checks pass, among them timing in both modes at every corner (setup +6.4 ps at SS, hold +8.5 ps at FF), electrical, clocks with the port skew, the static drop, DRC (509 of 2,542 windows), LVS and gate-level simulation; only the rows that the pending list gives to the sign-off tool stay open (equivalence and RTL checks of the 32 partition `scan_in` pins, one undecided register, mutants).
-The own checks pass but one: the checker finds no answer for the equivalence of the final top netlist to the RTL, and proves the routed netlist ahead of the ECO (own-checks-5).
+The own checks pass (own-checks-5), the equivalence of the final top netlist to the RTL among them once the ECO's copies of clock gates are folded back into their gates in the copy that the checker reads.
 RTL freeze is declared at commit `53b96ef` (specification, RTL freeze).
-The layouts behind the figures are those that `make` builds from commit `c2e03cb`; later commits change only the own checks (a proof of the routed top netlist, added to CI), the pending reasons, records and documents.
+The layouts behind the figures are those that `make` builds from commit `c2e03cb`; later commits change only the own checks (the equivalence copy folds the clock-gate copies back; the proofs of the final and the routed top netlist run in CI), the pending reasons, records and documents.
 The record [Top: sixth pass](runs/top-sixth-pass.rst) gives the runs, with excerpts of the reports.
 Each figure names its run, and [runs/](runs/) keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
 Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop) are estimates.
@@ -54,7 +54,7 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 | macros enabled in idle | none | none of 76 | `make check-idle-macros` (own-checks-5) |
 | static IR drop at 1.25 x full load | at most 3% per rail, of which the partition's share is 0.6% at full load | VDD 1.25 x (0.581% + 1.463%) = 2.56%, VSS 1.25 x (0.493% + 1.480%) = 2.47%, at 555.2 mW (estimate) | `make check-ir-drop` (own-checks-5) |
 | scan shift through every chain | all eight | 8 of 8 on the final top netlist | `make check-scan-top` (own-checks-5) |
-| equivalence of the top netlist to the RTL | proved | final netlist: no answer (open); routed netlist ahead of the ECO: EQUIVALENT with `scan_en` at 0 | `make equiv-top`, `make equiv-top-routed` (own-checks-5) |
+| equivalence of the final top netlist to the RTL | proved | EQUIVALENT with `scan_en` at 0, the ECO's nine clock-gate copies folded back into their gates; the routed netlist ahead of the ECO EQUIVALENT too | `make equiv-top`, `make equiv-top-routed`, in CI (own-checks-5) |
 
 ## Closed and open
 
@@ -66,11 +66,11 @@ Closed:
 - The partition's sign-off: SIGNOFF PASS with 28 checks (phase-signoff-6).
 - The top's sign-off apart from the tool rows (top-signoff-5): the M5.W.3 DRC markers are gone since rows that end under an M7 strap are shortened to its edge; the slew on nets that run round a partition is gone since they get repeaters along their route at global routing; the port skew and clock-pin slew pass since the ECO clones clock gates with many buffers behind them, sizes up slow clock drivers and takes out a buffer ahead of late gates with room on their enables (Top: sixth pass).
 - The clock skew across the hierarchy: 112.4 ps against 120 ps, since the ECO brings the top's registers and memories into the window that the partitions leave (Top: sixth pass, Skew across the hierarchy).
+- Equivalence of the final top netlist to the RTL, in CI: the checker found no relation between the registers behind the ECO's copies of clock gates and the RTL's; the copy of the netlist that it reads now folds each copy back into its gate after checking that it has the gate's cell and nets, and the proof takes 44 s (Top: sixth pass, Equivalence of the final netlist).
 - Own checks, each seen to fail on a bad input: equivalence of the netlists to the RTL, scan shift through all eight chains, four-state reset of the control outputs, the floorplan and scan targets, clock gating, SLVT share, SRAMs idle, power ratios, IR drop at 1.25 times full load, flat timing across the hierarchy, and a mutant that the sign-off mutation check draws but does not carry.
-- CI: a dry run of `.ci/run` on a clean clone of commit `f6bce01` with an empty home folder ended with exit 0 in 15.5 minutes, rebuilt the same partition and top DEF files as the local build and proved the partition's final netlist and the top's routed netlist (ci-dry-run-8); later commits change records and documents only.
+- CI: dry runs of `.ci/run` on clean clones with an empty home folder: commit `f6bce01` ended with exit 0 in 15.5 minutes and rebuilt the same partition and top DEF files as the local build (ci-dry-run-8); commit `7240f62`, with the proof of the final top netlist added, ended with exit 0 in 18 minutes with the same DEF files and proved the partition's final netlist and the top's routed and final netlists (ci-dry-run-9). Later commits change records and documents only.
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
-- The own equivalence check of the final top netlist (`make equiv-top`) ends with no answer: the checker finds no relation between 2,270 registers and the RTL's. Every trial of its settings failed the same way, as did a build of the ECO without the clock fixes; the routed netlist ahead of the ECO proves in 35 s (`make equiv-top-routed`, in CI), and the final netlist passes gate-level simulation (24 of 24), the scan shift and the four-state reset check (Top: sixth pass, Equivalence of the final netlist). CI therefore proves the partition's final netlist and the top's routed netlist, not the top's final one.
 - Sign-off equivalence of the top finds the 32 partition `scan_in` pins rewired by the scan stitch, which its inserted-scan entry cannot name (a macro pin, not a port; tried again with version 1.6d). The RTL check also leaves one register undecided.
 - The top's mutation draw catches 24 of 30 against 26, with the same six survivors as in the first whole run: the sign-off prover cannot model the RTL's arrays, so it tries no survivor for equivalence, and one survivor is not carried into its mutated netlist; the own stand-in check catches that one, and the design review gives the reasons for the rest.
 - The clock-pin slew of the top is 59.2 ps against 60 ps at TT, and the skew window of the ECO rests on flat-timing figures of the partition's layout, which must be measured again when that layout changes.
