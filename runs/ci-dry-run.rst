@@ -16,7 +16,7 @@ The top's detailed routing had no pass limit and was at its ninth pass with abou
    route_drc            pass  261 violations
    setup_slack          pass  worst -95.9 ps, listed as pending
    hold_slack           pass  worst 1.9 ps, listed as pending
-   deconv_phase: EQUIVALENT (exit 0)
+   equivalence of deconv_phase to the RTL: equivalent (make equiv-phase)
    scan shift: 8 of 8 chains pass
    xreset gromwell_deconv from build/top/final/gromwell_deconv.v: 4 of 4 outputs pass
    9 passed, 0 failed                                    (partition flow checks)

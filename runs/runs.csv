@@ -83,6 +83,8 @@ top-sixth-pass-i,2026-12-23,top,8_eco,10.0,,8.7,,0,,,trial: top sinks brought in
 top-sixth-pass-j,2026-12-23,top,8_eco,10.0,,8.7,,0,,,commit c2e03cb: window of 114 ps from 5 ps before the partitions' earliest sink; 9 leaves and 46 sinks delayed by 58 BUFx4 in round 1; one single-load leaf taken out and one driver sized up in round 2; make check-flat: insertion 501.0 ps and skew 112.4 ps pass; sign-off slack, electrical and clocks alone pass (setup +6.4 ps SS, hold +8.5 ps, clock-pin slew 59.2 ps TT)
 top-signoff-5,2026-12-23,top,signoff,6.4,,8.5,,0,83359,12621,whole run on layout j (commit c2e03cb; --record; 64 minutes at -j 8): SIGNOFF OPEN with 26 checks passed and only the tool rows open (mutants 24 of 30; equiv and rtl on the 32 partition scan_in pins; one undecided register); setup +6.4 ps SS in_data[247] to the input queue's entry 0; hold +8.5 ps FF; port skew 25.9 ps SS; clock-pin slew 59.2 ps TT; electrical 13 of 13; drc 0 violations in 509 windows; lvs; gatesim 24 of 24; ir 1.463% VDD and 1.480% VSS at 555.2 mW (estimate)
 own-checks-5,2026-12-23,both,checks,,,,,,,,own checks and power runs by load on the layout of c2e03cb after phase-signoff-6: equiv-top first no answer (no relation between the registers found; 2270 without partner), then EQUIVALENT in 44 s with the ECO copies of clock gates folded back (commit c403326); equiv-top-routed EQUIVALENT in 35 s; scan 8 of 8; xreset 4 of 4 and 2 of 2; flat insertion 501.0 ps and skew 112.4 ps pass, setup +10.4 ps and across +55.4 ps, hold +23.3 ps slow and +7.8 ps FF, across +26.2 ps FF; gating 96.01%; SLVT 17.19%; idle 7.0% and half 54.1% of full load, busy fraction 0.5038; drop at 1.25 x 2.555% VDD and 2.467% VSS pass; macros enabled in idle 0 of 76
-equiv-top-trials,2026-12-23,top,checks,,,,,,,,the equivalence checker on the final top netlists of 463be73 and c2e03cb: no answer with the reset named (modes replace and reset; unset registers chosen after reset); with cloned clock gates allowed; with registers paired; with clock gates read as enables; in mode settled; with test_mode held at 0; several of these at three threads or budgets of 300 to 900 s, at which the layout of 763cb7e ended with no answer too (it proves in 35 s at eight threads and the default budget); bisection at eight threads: the ECO without clock fixes proves (0d092ec and c2e03cb), the ECO with the gate copies alone gives no answer, and folding the nine copies back into their gates proves in 30 s
+equiv-top-trials,2026-12-23,top,checks,,,,,,,,the equivalence checker on the final top netlists of 463be73 and c2e03cb: no answer with the reset named (compared from power-up and after the reset; registers without reset chosen after it); with copies of clock gates declared as allowed; with registers paired; with clock gates read as enables; with registers free to settle; with test_mode held at 0; several of these at three threads or budgets of 300 to 900 s, at which the layout of 763cb7e ended with no answer too (it proves in 35 s at eight threads and the default budget); bisection at eight threads: the ECO without clock fixes proves (0d092ec and c2e03cb), the ECO with the gate copies alone gives no answer, and folding the nine copies back into their gates proves in 30 s
 ci-dry-run-8,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of f6bce01 with an empty home: .ci/run exit 0 in 15.5 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase and equiv-top-routed EQUIVALENT; top flow checks 10 of 10
 ci-dry-run-9,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of 7240f62 with an empty home: .ci/run exit 0 in 18 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase, equiv-top-routed and equiv-top (9 clock-gate copies folded back) EQUIVALENT; top flow checks 10 of 10
+build-s8,2026-12-23,both,build,10.0,,4.7,,0,,,make phase top from an empty build folder at commit 463be73 (4 minutes at eight threads): the same top 8_eco results as before (ECO +10.0 ps setup, +4.7 ps hold)
+top-signoff-5-stopped,2026-12-23,top,signoff,,,,,,,,whole run on the layout of 463be73 stopped after 20 minutes, once the skew fix of c2e03cb changed the layout; no result kept

@@ -102,7 +102,7 @@ Run ``own-checks-3`` in ``runs.csv``, with ``BUILD`` set to the build folder of 
 
 .. code-block:: text
 
-   gromwell_deconv: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equivalence of gromwell_deconv to the RTL, scan_en at 0: equivalent (make equiv-top)
    scan shift: 8 of 8 chains pass
    insertion        PASS  531.9 ps, limit 645 ps, earliest 336.0 ps
    skew             FAIL  196.0 ps, limit 120 ps

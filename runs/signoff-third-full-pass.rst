@@ -104,7 +104,7 @@ Run ``own-checks-4`` in ``runs.csv``:
 
 .. code-block:: text
 
-   gromwell_deconv: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+   equivalence of gromwell_deconv to the RTL, scan_en at 0: equivalent (make equiv-top)
    scan shift: 8 of 8 chains pass
    xreset gromwell_deconv from build/top/final/gromwell_deconv.v: 4 of 4 outputs pass
    insertion        PASS  538.2 ps, limit 645 ps, earliest 363.6 ps

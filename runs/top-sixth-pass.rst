@@ -129,7 +129,7 @@ Run ``own-checks-5``, after the power runs by load (``make power-runs-phase`` an
 
 .. code-block:: text
 
-   gromwell_deconv: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0    (make equiv-top-routed)
+   equivalence of gromwell_deconv to the RTL, scan_en at 0: equivalent (make equiv-top, copies folded back; make equiv-top-routed)
    scan shift: 8 of 8 chains pass
    xreset gromwell_deconv from build/top/final/gromwell_deconv.v: 4 of 4 outputs pass
    insertion        PASS  501.0 ps, limit 645 ps, earliest 388.6 ps
@@ -151,11 +151,11 @@ Equivalence of the final netlist
 
 ``make equiv-top`` on the final top netlist first ended with no answer (exit 2): the checker found no relation between 2,270 registers and the RTL's, among them the 76 ``bist_fail`` registers behind the register file's clock gate, and asked for the reset.
 It did so on the layouts of ``463be73`` and ``c2e03cb`` alike.
-Trials with its settings (run ``equiv-top-trials``) each ended with no answer: the reset named, in mode replace and in mode reset, held for 4 cycles, with registers that no reset sets chosen after it; copies of clock gates allowed (``cloned_gates``); registers paired one to one; clock gates read as enables; mode settled; ``test_mode`` held at 0 beside ``scan_en``.
+Trials with its settings (run ``equiv-top-trials``) each ended with no answer: the reset named and held for 4 cycles, comparing from power-up and comparing both designs after the reset, with registers that no reset sets chosen after it; copies of clock gates declared as allowed; registers paired one to one; clock gates read as enables; registers free to settle over a few cycles; ``test_mode`` held at 0 beside ``scan_en``.
 Several trials ran at three threads or with budgets of 300 to 900 s, and at those settings even the layout of ``763cb7e`` ended with no answer, which proves in 35 s at eight threads and the default budget; the bisection below ran at eight threads and the default budget.
 
 - The ECO of ``0d092ec`` (no clock fixes) and the ECO of ``c2e03cb`` with every clock fix left out, after round 1 and after round 3: EQUIVALENT in 34 s.
-- The ECO of ``c2e03cb`` with the gate copies alone: no answer after 11 minutes, with ``cloned_gates: allow`` as well.
+- The ECO of ``c2e03cb`` with the gate copies alone: no answer after 11 minutes, with copies of clock gates declared as allowed as well.
 - The same netlist, and the final netlist of ``c2e03cb``, with the nine copies folded back into their three gates: EQUIVALENT in 30 s.
 
 A copy has its gate's cell and its gate's nets on the enable, test enable and clock, so folding it back leaves the function as it is.
