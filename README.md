@@ -73,6 +73,7 @@ Closed:
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - Sign-off equivalence of the top finds the 32 partition `scan_in` pins rewired by the scan stitch, which its inserted-scan entry cannot name (a macro pin, not a port; tried again with version 1.6d). The RTL check also leaves one register undecided.
 - The top's mutation draw catches 24 of 30 against 26, with the same six survivors as in the first whole run: the sign-off prover cannot model the RTL's arrays, so it tries no survivor for equivalence, and one survivor is not carried into its mutated netlist; the own stand-in check catches that one, and the design review gives the reasons for the rest.
+- The split of the skew budget (34 ps inside a partition, 15 ps between partition pins, 15 ps for top registers, nominal) is not judged by a check of its own; the flat check judges the total across the hierarchy.
 - The clock-pin slew of the top is 59.2 ps against 60 ps at TT, and the skew window of the ECO rests on flat-timing figures of the partition's layout, which must be measured again when that layout changes.
 - Flat timing prints port paths as notes: in one flat session a port budget counts from a mean arrival that includes the partitions' registers, and there `in_data[247]` to the input queue's entry 0 reads -16.2 ps of setup where sign-off's timing of the top passes with +6.4 ps.
 - The IR drop counts each macro at its Liberty power, above the 2.5 mW of the requirement; the sign-off command gives every macro one figure, so the 0.1 mW of a disabled macro is not modelled.
