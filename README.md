@@ -33,11 +33,12 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop)
 | partition utilization at the floorplan | 62% starting figure | 60.0% | `make floorplan-phase` (floorplan unchanged since phase-signoff-2) |
 | partition DRC, LVS | clean | clean | partition sign-off (phase-signoff-6) |
 | top DRC, LVS | clean | clean (DRC on 509 of 2,542 windows) | top sign-off (top-signoff-5) |
+| top placed setup slack at SS | within about 5% of the period | +30.7 ps | `make top`, flow timer (layout of c2e03cb) |
 | top setup and hold slack | at least 0 | setup +6.4 ps (func, SS), hold +8.5 ps (FF); every mode and corner passes | top sign-off (top-signoff-5) |
 | top port skew | at most 35.5 ps | 25.9 ps (SS) | top sign-off (top-signoff-5) |
 | top clock-pin slew | at most 60 ps (TT) | 59.2 ps | top sign-off (top-signoff-5) |
 | top slew and load | 0.32 ns, library load | 0 pins over, worst 0.251 ns | top sign-off (top-signoff-5) |
-| top router markers | 0 | 0 after detailed routing and after the ECO | `make top`, `make test-top` (layout of c2e03cb) |
+| top router markers | 0 | 0 after detailed routing and after the ECO; flow checks 10 of 10 | `make top`, `make test-top` (layout of c2e03cb, ci-dry-run-9) |
 | top IR drop at full load | 1.8% | 1.463% VDD, 1.480% VSS at 555.2 mW (estimate) | top sign-off (top-signoff-5) |
 | clock insertion across the hierarchy, SS with OCV | at most 645 ps | 501.0 ps (extracted parasitics at both levels) | `make check-flat` (own-checks-5) |
 | clock skew across the hierarchy | at most 120 ps | 112.4 ps | `make check-flat` (own-checks-5) |
