@@ -76,7 +76,7 @@ Skew across the hierarchy
 
 ``make check-flat`` on the layout of ``463be73`` (extracted parasitics at both levels, slow corner with the derates) read insertion 522.0 ps and skew 174.4 ps against 120 ps.
 The partitions' registers and memories arrive from 393.5 to 493.5 ps; of the top's 14,542 sinks 13 arrived early (output-bank and line-buffer memories from 347.6 ps, two levels up the tree behind one BUFx12f or BUFx16f leaf) and 3 late (a line-buffer memory at 522.0 ps behind a BUFx6f with two loads; memory-test registers at 515.4 ps behind a clock gate and three buffer levels, the last a buffer for one register each).
-Paths out of those memories had 119 ps of setup slack or more, and paths into them 12 ps, so their clocks can move later.
+Paths out of those memories had 119 ps of setup slack or more, and paths into them 12 ps or more, so their clocks can move later.
 
 The ECO (``flow/top/clock_fixes.tcl``) now keeps the top's sinks in a window of 114 ps (the limit less 3 ps on each side) that starts 5 ps before the partitions' earliest sink.
 The partitions' range is taken from flat timing as a distance behind their clock pins as the flow reads them, so the window follows the top's trunk.
