@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at the 62% starting utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 24960.0

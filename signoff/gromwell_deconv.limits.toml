@@ -53,3 +53,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles_per_channel"
 max = 1.0
+
+# 3:2 bounding box of the L around four partitions at 62%, 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 246300.0
