@@ -3,7 +3,7 @@ source [file dirname [info script]]/../common/load.tcl
 # settings
 set utilization 0.62
 set keepout 2.0
-set pin_channel 8.0
+set pin_channel 7.5
 set top_channel 12.0
 set top_passage 18.0
 set scan_flop SDFHx1_ASAP7_75t_L
@@ -71,10 +71,11 @@ set free_area [expr {$die_width * $die_height - 2 * $row_blocked}]
 puts [format "floorplan: cells %.0f um2, die %.2f x %.2f um, utilization %.1f%% of %.0f um2 free" \
     $cell_area $die_width $die_height [expr {100 * $cell_area / $free_area}] $free_area]
 # The size follows from the macros and the top's box, not from the cell area, so the
-# utilization moves with the RTL: 60.1% at the first layout, 60.0% once the BIST compare
-# was registered. A change of more than three points stops the flow for a new plan.
-if {abs($cell_area / $free_area - $utilization) > 0.03} {
-    error "floorplan: utilization is more than three points from [expr {100 * $utilization}]%"
+# utilization moves with the RTL. The pin channel is chosen so that the frozen RTL fills
+# 62% of the free area (7.5 um; 8 um gave 60.0%). The flow stops if the utilization falls
+# below 62% or rises a point above it, which calls for a new plan.
+if {$cell_area / $free_area < $utilization - 1e-4 || $cell_area / $free_area > $utilization + 0.01} {
+    error "floorplan: utilization is not within one point at or above [expr {100 * $utilization}]%"
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
