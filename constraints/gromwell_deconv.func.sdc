@@ -47,6 +47,12 @@ set_input_delay {*}$core -max 285 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 285 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# The chains enter the partitions at their scan_in pins, from scan_in[k] and from the
+# partition before. Inside, these pins reach only scan inputs, which scan_en at 0 turns
+# away, but the partitions' timing views cannot carry scan_en. Setup on these paths is
+# false here, which the equivalence of the final netlists to the RTL with scan_en at 0
+# proves; hold stays checked, and the shift mode times them in full.
+set_false_path -setup -to [get_pins {u_phase*/scan_in[*]}]
 
 # register port
 set_input_delay {*}$register_port -max 2000 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
@@ -76,10 +82,6 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_cloc
 # later. Their bound is half a register-port period, well inside that lead; they run from
 # the register-port pins on the left edge to the core side of the port.
 set_max_delay 2000 -ignore_clock_latency -from [get_pins {u_csr_port.held_*/CLK}] -to [get_clocks clk]
-# Chain 7 starts on the register-port flops, so scan_in[7], timed against the core clock,
-# reaches a register-port flop's scan input, which takes it only in shift. It keeps the
-# same bound.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[7]}] -to [get_clocks csr_clk]
 # no hold check on that asynchronous crossing
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 # The completion returns through a two-flop synchronizer, and the read word is held in

@@ -332,10 +332,11 @@ Register-port crossing
 
 Scan and test
    Every register except the synchronizer stages is a scan flop (``SDFHx1``, which has only QN, so chains invert).
-   Eight top-level chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn to ``scan_out[k]``.
-   Each top chain starts on the top register nearest its ``scan_in`` pin, passes a top register next to each partition's ``scan_in`` pin and ends on the top register nearest its ``scan_out`` pin.
-   The hops between partitions are then short, which keeps the shift paths inside the port budgets; a direct hop from P1 to P2 runs round P2 and missed its budget by 202 ps.
-   The register-port registers form the head of chain 7, behind a lockup latch on ``csr_clk``.
+   Eight top-level chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn, as the RTL connects them, and then through a segment of top registers to ``scan_out[k]``.
+   Only the ``scan_out`` ports are rewired by the stitch, so every partition pin keeps its RTL driver.
+   A top segment starts on the register nearest P3's ``scan_out`` pin and ends on the core register nearest its ``scan_out`` pin, and the segments hold equal shares of the top's registers.
+   In the functional mode the paths into a partition's ``scan_in`` pins have no setup check, because the partition's timing view cannot carry ``scan_en``; the equivalence of the final netlists to the RTL with ``scan_en`` at 0 shows that these pins then reach no functional register. Hold is checked in both modes and setup in shift.
+   The register-port registers stand inside chain 7's top segment. Core registers hand over to them directly, since ``csr_clk`` arrives about 170 ps ahead of the core clock, and they hand back through a lockup latch on ``csr_clk``. The chain ends on a core register, because a register-port register at the tail would change ``scan_out[7]`` ahead of its hold window.
    Clock gates are ``ICGx1`` behind ``clock_gate``, with their test enable on ``scan_en``.
    The RTL carries the scan ports and ties a partition's ``scan_out`` low; the layout stitches the chains.
 
@@ -402,7 +403,7 @@ The top is larger than the 30,000 of the plan because the input transform holds 
 Floorplan
 ---------
 
-The outline is an L in a bounding box of about 614 x 409 um (3:2), whose upper-right quarter is left to the NPU's shared-buffer controller. The die is the L-shaped polygon itself, so rows, straps and wires stay out of that quarter.
+The outline is an L in a bounding box of 607.39 x 403.92 um (3:2, 245,338 um2), whose upper-right quarter is left to the NPU's shared-buffer controller. The die is the L-shaped polygon itself, so rows, straps and wires stay out of that quarter.
 The other three quarters hold six places of a quarter width and half height.
 
 .. list-table::
@@ -427,18 +428,19 @@ The other three quarters hold six places of a quarter width and half height.
 
 Channels between partitions and along the left edge are 12 um wide.
 Every transfer between hub A and hub B (the scatter from P0 and P1, the broadcast to P2 and P3, BIST and control, 600 to 800 wires) turns through the passage between P2's north-east corner and the notch corner.
-M6 and below are blocked over the partitions and M7 runs only north to south there, so the passage must carry them; with 138 um partitions and 12 um channels it is 18 um wide and 12 um high, and it is kept free of macros.
+M6 and below are blocked over the partitions and M7 runs only north to south there, so the passage must carry them; with 131 um partitions and 12 um channels it is 18.6 um wide and 12 um high, and it is kept free of macros.
 
 Pins are placed in this order.
 ``clk`` and ``rst_n`` stand 2 and 4 um above the notch corner on the inner vertical edge, and ``in_valid``, ``in_ready`` and ``in_data[0]`` to ``in_data[255]`` climb that edge northward on M6.
 ``out_valid``, ``out_ready``, ``out_last`` and ``out_data[0]`` to ``out_data[255]`` run east along the inner horizontal edge from the corner on M5.
 On the left edge, from the top down beside P0, stand the register port (``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``), and then around the P0 to P1 channel the test access (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``), all on M4.
 
-A partition is about 132 x 192 um.
-Its width is set by three pairs of weight macros with an 8 um pin channel between the two macros of a pair.
-Four partition widths, two 12 um channels and the 18 um passage on each half set the width of the top's box, and 3:2 then fixes the partition height; at that height the standard cells fill 60% of the free area, within three points of the 62% starting figure. The size does not follow the cell area, so the floorplan stage stops the flow once an RTL change moves the utilization more than three points.
+A partition is 130.84 x 190.08 um (24,870 um2).
+Its width is three pairs of weight macros, each pair with a 7.5 um pin channel between its two macros, and the 2 um keep-outs, rounded to the site.
+Four partition widths, two 12 um channels and the 18 um passage on each half set the width of the top's box, and 3:2 then fixes the partition height, rounded down to two rows.
+The pin channel is chosen so that the standard cells of the frozen RTL, with every flop counted as a scan flop (8,911 um2), fill 62% of the free area, the area left after the macros and their keep-outs (14,280 um2). They fill 62.4%, where an 8 um pin channel gave 60.0%.
+The size does not follow the cell area, so the floorplan stage stops the flow when an RTL change takes the utilization below 62% or more than one point above it.
 Its twelve weight macros stand at the north and south edges in pairs that face each other across a pin channel, each lane next to its own three, and every signal pin is on the east edge, the tile and result pins in the middle.
-The standard-cell area is sized at 62% utilization of what remains after the macros and their 2 um keep-outs.
 
 Partitions route on M1 to M6 and the top on M1 to M7; M8 and M9 carry only power.
 A partition's grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins.

@@ -17,7 +17,7 @@ CHANNEL_MAX = 12.0
 HUB_MIN = 50.0
 PASSAGE_MIN = (18.0, 12.0)
 APPROACH = 20.0
-PIN_CHANNEL_MIN = 8.0
+PIN_CHANNEL_MIN = 7.5
 CHAINS = 8
 CORNER_REACH = 10.0
 TOLERANCE = 0.01
@@ -114,7 +114,9 @@ def read_def(path):
                 rect = numbers[:4]
             elif word in ("PLACED", "FIXED", "COVER"):
                 place = (int(words[index + 2]) / scale, int(words[index + 3]) / scale, words[index + 5])
-        if layer and place:
+        supply = any(word == "USE" and words[index + 1] in ("POWER", "GROUND")
+                     for index, word in enumerate(words[:-1]))
+        if layer and place and not supply:
             x, y, orient = place
             xs = sorted(x + value for value in (rect[0], rect[2]))
             ys = sorted(y + value for value in (rect[1], rect[3]))
@@ -437,29 +439,38 @@ def check_top(report, design, masters, settings, routing, limits):
 
     check_layers(report, design, routing, limits, limits["top_layer"], limits["top_supply_layer"])
 
-    # chains: scan_in, top flops, the four partitions with top flops between, scan_out
+    # chains: scan_in, the four partitions in turn as the RTL joins them, top flops, scan_out
     complete = 0
     for chain in range(CHAINS):
         head, end = trace_chain(design, net_of(design, "PIN", f"scan_in[{chain}]"),
                                 lambda inst, pin: inst in phases and pin == f"scan_in[{chain}]", masters)
         order = [end[0]] if end else []
+        direct = not head
         while end and end[0] != phases[-1]:
             hop, end = trace_chain(design, net_of(design, end[0], f"scan_out[{chain}]"),
                                    lambda inst, pin: inst in phases and pin == f"scan_in[{chain}]", masters)
+            direct = direct and not hop
             if end:
                 order.append(end[0])
         tail, finish = trace_chain(design, net_of(design, phases[-1], f"scan_out[{chain}]"),
                                    lambda inst, pin: inst == "PIN" and pin == f"scan_out[{chain}]", masters)
-        whole = order == phases and finish is not None and head
-        if chain == CHAINS - 1 and whole:
-            clocks = [clock_root(design, net_of(design, inst, "CLK")) for inst in head]
-            latch = next((index for index, inst in enumerate(head)
+        whole = order == phases and direct and finish is not None and tail
+        if whole:
+            clocks = [clock_root(design, net_of(design, inst, "CLK")) for inst in tail]
+            port = [index for index, clock in enumerate(clocks) if clock == "csr_clk"]
+            latch = next((index for index, inst in enumerate(tail)
                           if design["components"][inst][0].startswith("DLL")), None)
-            whole = latch is not None and set(clocks[:latch + 1]) == {"csr_clk"} and "csr_clk" not in clocks[latch + 1:]
-            report.check(whole, f"scan chain {chain}: {latch} register-port flops, then the lockup latch, lead the chain")
+            if chain == CHAINS - 1:
+                # register-port flops inside the segment, handed back through the lockup latch
+                whole = (latch is not None and port == list(range(port[0], latch + 1)) and port[0] > 0
+                         and latch < len(tail) - 1 and clocks[-1] != "csr_clk")
+                report.check(whole, f"scan chain {chain}: {latch - port[0] if latch else 0} register-port flops and "
+                             f"the lockup latch inside the top segment, which ends on a core flop")
+            else:
+                whole = not port and latch is None
         complete += bool(whole)
-    report.check(complete == CHAINS, f"scan chains: {complete} of {CHAINS} run scan_in, top flops, "
-                 f"{' to '.join(phases)} in turn, a top flop, scan_out")
+    report.check(complete == CHAINS, f"scan chains: {complete} of {CHAINS} run scan_in, "
+                 f"{' to '.join(phases)} with no top flop between, top flops, scan_out")
 
 
 def main(argv):

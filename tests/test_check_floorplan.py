@@ -51,7 +51,7 @@ def blocks_lef():
     return BLOCKS_LEF.format(pins=pins)
 
 
-def top_def(channel=12.0, register_port_edge="left"):
+def top_def(channel=12.0, register_port_edge="left", stitch="tail"):
     """A top with the planned L, four partitions, two memories, the scan chains and a few pins."""
     inner_x = 12.0 + 138 + channel
     notch_x = inner_x + 138 + 18
@@ -68,21 +68,28 @@ def top_def(channel=12.0, register_port_edge="left"):
         pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PORT + LAYER {layer} {shape} "
                     f"+ FIXED ( {round(x * UNITS)} {round(y * UNITS)} ) N ;")
 
+    components += [("port_flop", "SDFHx1_ASAP7_75t_L", 2.0, 300.0, "N"),
+                   ("scan_lockup", "DLLx1_ASAP7_75t_L", 5.0, 300.0, "N")]
     for chain in range(8):
         pin(f"scan_in[{chain}]", "M4", 0.192, 190 + chain, "INPUT")
         pin(f"scan_out[{chain}]", "M4", 0.192, 180 + chain, "OUTPUT")
         head, tail = f"head{chain}", f"tail{chain}"
         components += [(head, "SDFHx1_ASAP7_75t_L", 153.0, 203 + 0.7 * chain, "N"),
                         (tail, "SDFHx1_ASAP7_75t_L", 2.0, 180.0 + chain, "N")]
-        links = [f"( PIN scan_in[{chain}] ) ( {head} SI )"]
-        if chain == 7:
-            components += [("port_flop", "SDFHx1_ASAP7_75t_L", 2.0, 300.0, "N"),
-                           ("scan_lockup", "DLLx1_ASAP7_75t_L", 5.0, 300.0, "N")]
-            links = [f"( PIN scan_in[{chain}] ) ( port_flop SI )", "( port_flop QN ) ( scan_lockup D )",
-                     f"( scan_lockup Q ) ( {head} SI )"]
-        links.append(f"( {head} QN ) ( u_phase0 scan_in[{chain}] )")
-        links += [f"( u_phase{phase} scan_out[{chain}] ) ( u_phase{phase + 1} scan_in[{chain}] )" for phase in range(3)]
-        links += [f"( u_phase3 scan_out[{chain}] ) ( {tail} SI )", f"( {tail} QN ) ( PIN scan_out[{chain}] )"]
+        port = ["port_flop", "scan_lockup"] if chain == 7 else []
+        if stitch == "tail":
+            order = ["PIN", "u_phase0", "u_phase1", "u_phase2", "u_phase3", head, *port, tail, "PIN"]
+        elif stitch == "port_last":
+            order = ["PIN", "u_phase0", "u_phase1", "u_phase2", "u_phase3", head, tail, *port, "PIN"]
+        else:
+            order = ["PIN", *port, head, "u_phase0", "u_phase1", "u_phase2", "u_phase3", tail, "PIN"]
+        outputs = {"PIN": f"scan_in[{chain}]", "scan_lockup": "Q"}
+        inputs = {"PIN": f"scan_out[{chain}]", "scan_lockup": "D"}
+        links = []
+        for source, target in zip(order, order[1:]):
+            out = f"scan_out[{chain}]" if source.startswith("u_phase") else outputs.get(source, "QN")
+            into = f"scan_in[{chain}]" if target.startswith("u_phase") else inputs.get(target, "SI")
+            links.append(f"( {source} {out} ) ( {target} {into} )")
         nets += [f"- chain{chain}_{index} {text} ;" for index, text in enumerate(links)]
     clocked = " ".join(f"( head{chain} CLK ) ( tail{chain} CLK )" for chain in range(8))
     nets += [f"- clk ( PIN clk ) {clocked} ;", "- csr_clk ( PIN csr_clk ) ( port_flop CLK ) ( scan_lockup CLK ) ;"]
@@ -135,3 +142,16 @@ def test_wide_channel_setting_fails(tmp_path):
     result = check(tmp_path, top_def(), SETTINGS.replace("set channel 12.0", "set channel 20.0"))
     assert result.returncode == 1
     assert "MISS channel setting 20.0 um" in result.stdout
+
+
+def test_top_flops_ahead_of_the_partitions_fail(tmp_path):
+    result = check(tmp_path, top_def(stitch="head"))
+    assert result.returncode == 1
+    assert "MISS scan chains: 0 of 8 run scan_in" in result.stdout
+
+
+def test_chain_ending_on_a_register_port_flop_fails(tmp_path):
+    result = check(tmp_path, top_def(stitch="port_last"))
+    assert result.returncode == 1
+    assert "MISS scan chain 7:" in result.stdout
+    assert "MISS scan chains: 7 of 8" in result.stdout

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates joined to scan_en"
 
-# The register-port flops lead chain 7 and hand over to the core flops through a latch
-# that is open while csr_clk is low, which holds the shifted bit through the high phase.
+# The register-port flops stand inside chain 7 and hand back to the core flops through a
+# latch that is open while csr_clk is low, which holds the shifted bit through the high phase.
 set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup]
 [$latch findITerm CLK] connect [[$block findBTerm csr_clk] getNet]
 
