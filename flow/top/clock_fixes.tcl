@@ -334,6 +334,15 @@ proc clock_loads_of {inst} {
     }
     return $pins
 }
+proc clock_feeder {inst} {
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
 proc bypass_single_load {inst} {
     set loads [clock_loads_of $inst]
     if {[llength $loads] != 1} { return 0 }
@@ -415,12 +424,22 @@ proc balance_top_sinks {partition window cell step sizes late} {
             incr bypassed
             continue
         }
-        set larger [size_up $inst $sizes 2]
+        # A driver at the largest size passes the fix up the tree to the first buffer that
+        # can grow, past clock gates, whose larger size would only load the stage above.
+        set larger ""
+        for {set level 0} {$level < 4 && $inst ne ""} {incr level} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set larger [size_up $inst $sizes 2]
+                if {$larger ne ""} break
+            }
+            set inst [clock_feeder $inst]
+        }
         if {$larger eq ""} {
-            puts "clock fixes: $name ($master) ahead of $sink left as it is"
+            puts "clock fixes: $name ahead of $sink left as it is"
             continue
         }
-        puts "clock fixes: $name ahead of $sink sized up from $master to $larger"
+        puts "clock fixes: [$inst getName] ahead of $sink sized up from $master to $larger"
         incr sized
     }
     puts "clock fixes: $groups clock buffers and $pins sinks delayed by $added buffers; of the late sinks' drivers $bypassed taken out and $sized sized up"

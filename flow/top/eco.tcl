@@ -5,9 +5,6 @@ source [file dirname [info script]]/clock_fixes.tcl
 
 # settings
 set setup_margin 10
-# Sign-off read setup 5 to 8 ps below the flow's final figure (-4.2 ps where the flow
-# read +1.4 ps), so the rounds go on until the flow reads this much.
-set setup_goal 6
 set hold_margin 3
 
 # The routed database with its extracted parasitics, at both corners.
@@ -26,24 +23,23 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The clock fixes come first: clock gates with many buffers behind them are cloned and
 # slow clock drivers sized up in round 1, and in round 2, on the extracted result of
 # round 1, a buffer ahead of a gate with room on its enable and late registers is taken
-# out. In rounds 1 to 3 the top's registers and memories are then brought into the
-# window that keeps the skew across the hierarchy (clock_fixes.tcl): early ones are
-# delayed in each, late ones sped up from round 2, once the gates have been mended. The
-# rounds go on until setup and hold meet, after round 3 at the earliest.
+# out. In every round the top's registers and memories are then brought into the window
+# that keeps the skew across the hierarchy (clock_fixes.tcl): early ones are delayed in
+# each, late ones sped up in rounds 2 and 3, once the gates have been mended.
 set rounds 4
-# Skew across the hierarchy, against the specification's 120 ps with 3 ps kept on each
+# Skew across the hierarchy, against the specification's 120 ps with 5 ps kept on each
 # side: flat timing of the partition's layout in the top puts its registers and memories
-# 393.5 to 493.5 ps from the clock source at the slow corner with its derates, where the
-# flow's view read the partition clock pins at 159.8 ps (earliest) and 200.2 ps (latest).
-# Those figures belong to the partition's layout, and are measured again when it changes.
-# The top's window starts 5 ps before the partitions' earliest sink: the top's registers
-# crowd from there up, and its latest sinks are the harder to move.
+# 232.1 to 291.0 ps after its clock pin at the slow corner with its derates. Those
+# figures belong to the partition's layout, and are measured again when it changes.
+# The top's window starts 6 ps before the partitions' earliest sink: the top's registers
+# crowd from there up, and its latest sinks are the harder to move. Flat timing read the
+# top's latest sinks 6 ps later than this stage does.
 set partition deconv_phase
-set inside_early [expr {393.5 - 159.8}]
-set inside_late [expr {493.5 - 200.2}]
+set inside_early 232.1
+set inside_late 291.0
 set skew_limit 120
-set skew_margin 3
-set window_below 5
+set skew_margin 5
+set window_below 6
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 proc eco_round {round} {
     global setup_margin hold_margin clock_sizes partition inside_early inside_late skew_limit skew_margin window_below
@@ -55,10 +51,10 @@ proc eco_round {round} {
     } elseif {$round == 2} {
         bypass_late_gates 10 30
     }
-    if {$round <= 3} {
-        set window [flat_window $partition $inside_early $inside_late $skew_limit $skew_margin $window_below]
-        balance_top_sinks $partition $window BUFx4_ASAP7_75t_L 25 $clock_sizes [expr {$round >= 2}]
-    }
+    # Sizing up a late sink's driver speeds its other loads too, so the last round only
+    # delays sinks that came out early.
+    set window [flat_window $partition $inside_early $inside_late $skew_limit $skew_margin $window_below]
+    balance_top_sinks $partition $window BUFx4_ASAP7_75t_L 25 $clock_sizes [expr {$round >= 2 && $round < $::rounds}]
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
     detailed_placement
@@ -72,5 +68,4 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts "eco: round $round ends at [format %.1f $setup] ps setup and [format %.1f $hold] ps hold"
-    if {$round >= 3 && $setup >= $setup_goal && $hold >= 0} break
 }
