@@ -33,9 +33,34 @@ read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(BLOCK_NETLIST)
 link_design $top
 
+# Port delays with a reference pin (the register that at_mean_arrival finds nearest the mean
+# arrival) are applied without it while the SDC is read, and set again once the parasitics
+# are in. A delay that has a reference pin is never replaced, because the timer can crash
+# later on.
+set port_delays {}
+proc record_delay {command args} {
+    set at [lsearch -exact $args -reference_pin]
+    set reference {}
+    if {$at >= 0} {
+        set reference [lindex $args $at+1]
+        set args [lreplace $args $at $at+1]
+    }
+    lappend ::port_delays [list $command $args $reference]
+    sdc_$command {*}$args
+}
+foreach command {set_input_delay set_output_delay} {
+    rename $command sdc_$command
+    proc $command {args} "record_delay $command {*}\$args"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename sdc_$command $command
+}
 
 # ASAP7 has one set of extraction rules, so the same files serve the slow and the fast corner.
 read_spef $::env(TOP_SPEF)
@@ -65,12 +90,20 @@ result parasitics [expr {![llength $unannotated]}] [expr {[llength $unannotated]
     : "every driver annotated"}]
 
 # clock insertion at every register and macro clock pin
-proc arrival {pin} {
+proc arrival {pin {clock ""}} {
+    if {$clock eq ""} { set clock $::clock }
     with_output_to_variable text { report_arrival $pin }
-    if {[regexp "\\($::clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.e]+):(\[-0-9.e]+)" $text -> early late]} {
         return [list $early $late]
     }
     return {}
+}
+
+proc level {name} {
+    foreach instance $::instances {
+        if {[string first $instance/ $name] == 0} { return $instance }
+    }
+    return top
 }
 
 foreach level [concat top $instances] {
@@ -88,10 +121,7 @@ foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
     }
     lassign $times early late
     set name [get_full_name $pin]
-    set level top
-    foreach instance $instances {
-        if {[string first $instance/ $name] == 0} { set level $instance }
-    }
+    set level [level $name]
     lassign [dict get $insertion $level] count least most
     dict set insertion $level [list [incr count] [expr {min($least, $early)}] [expr {max($most, $late)}]]
     incr sinks
@@ -132,10 +162,110 @@ if {$corner eq "slow"} {
         [expr {$readable ? [format "%.1f ps, limit %s ps" $skew $limit] : $detail}]
 }
 
-# paths across the partition pins, and every path
-proc worst_across {side pins} {
+# Reference of the port budgets. The top's sign-off counts them from the register nearest
+# the mean clock arrival at the top's own registers, where at_mean_arrival in flat timing
+# takes in the partitions' registers as well. Sinks are picked as sign-off picks them:
+# rising-edge registers without memories and clock gates, each midway between its early
+# and late arrival. Without LEF the memories are not macros here, so is_memory is asked too.
+proc budget_sinks {clock} {
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set times [arrival $pin $clock]
+        if {[llength $times]} {
+            lappend found [list [get_full_name $pin] [expr {([lindex $times 0] + [lindex $times 1]) / 2}] $pin]
+        }
+    }
+    return $found
+}
+
+proc mean {sinks} {
+    expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}
+}
+
+proc nearest {sinks time} {
+    set ranked [lmap sink $sinks { list [expr {abs([lindex $sink 1] - $time)}] {*}$sink }]
+    lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 end
+}
+
+proc delay_clock {arguments} {
+    set at [lsearch -exact $arguments -clock]
+    expr {$at >= 0 ? [lindex $arguments $at+1] : ""}
+}
+
+set budget_clocks {}
+foreach entry $port_delays {
+    lassign $entry command arguments reference
+    if {$reference ne "" && [delay_clock $arguments] ne ""} {
+        lappend budget_clocks [delay_clock $arguments]
+    }
+}
+set references {}
+set unreferenced {}
+foreach budget_clock [lsort -unique $budget_clocks] {
+    set every [budget_sinks $budget_clock]
+    set own {}
+    foreach sink $every {
+        if {[level [lindex $sink 0]] eq "top"} { lappend own $sink }
+    }
+    if {![llength $own]} {
+        puts "reference $budget_clock: none of [llength $every] registers is the top's own"
+        lappend unreferenced $budget_clock
+        continue
+    }
+    lassign [nearest $own [mean $own]] name time pin
+    dict set references $budget_clock $pin
+    puts [format "reference %s: mean arrival %.1f ps at the top's own %d registers, %.1f ps at all %d" \
+        $budget_clock [mean $own] [llength $own] [mean $every] [llength $every]]
+    set read {}
+    foreach entry $port_delays {
+        lassign $entry command arguments reference
+        if {$reference ne "" && [delay_clock $arguments] eq $budget_clock} {
+            dict set read [get_full_name $reference] $reference
+        }
+    }
+    dict for {label object} $read {
+        set times [arrival $object $budget_clock]
+        set before "no arrival"
+        if {[llength $times]} {
+            set before [format "%.1f ps" [expr {([lindex $times 0] + [lindex $times 1]) / 2}]]
+        }
+        puts [format "reference %s: %s at %.1f ps, where the SDC as read took %s at %s" \
+            $budget_clock $name $time $label $before]
+    }
+}
+
+# A reference at a register's clock pin, a memory's or a partition's included, is the
+# choice of at_mean_arrival and is replaced. Any other reference pin is kept.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+}
+foreach entry $port_delays {
+    lassign $entry command arguments reference
+    if {$reference eq ""} continue
+    set budget_clock [delay_clock $arguments]
+    if {[dict exists $references $budget_clock] && [dict exists $clock_pins [get_full_name $reference]]} {
+        set reference [dict get $references $budget_clock]
+    }
+    $command -reference_pin $reference {*}$arguments
+}
+
+if {[llength $unreferenced]} {
+    result port_reference 0 "no register of the top's own for [join $unreferenced {, }]"
+} elseif {[dict size $references]} {
+    result port_reference 1 [join [lmap {name pin} $references { format "%s from %s" $name [get_full_name $pin] }] ", "]
+} else {
+    result port_reference 1 "no port delay counts from a register"
+}
+puts ""
+
+# paths across the partition pins, between registers and at the ports
+proc worst_path {side args} {
     set worst {}
-    foreach end [find_timing_paths -path_delay $side -through $pins -group_path_count 1] {
+    foreach end [find_timing_paths -path_delay $side {*}$args -group_path_count 1] {
         set slack [get_property $end slack]
         if {![llength $worst] || $slack < [lindex $worst 0]} {
             set worst [list $slack [get_full_name [get_property $end startpoint]] \
@@ -158,11 +288,13 @@ foreach memory [get_cells -quiet -hierarchical -filter "is_macro == 1" *] {
     lappend register_starts {*}[get_pins -quiet [get_full_name $memory]/clk]
     lappend register_ends {*}[get_pins -quiet -of_objects $memory -filter "direction == input"]
 }
+set port_from $::env(PORT_PATH_FROM)
+set port_to $::env(PORT_PATH_TO)
 set sides [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]
 foreach {check side} $sides {
     set worst {}
     foreach direction {into out_of} pins [list $inputs $outputs] {
-        set path [expr {[llength $pins] ? [worst_across $side $pins] : {}}]
+        set path [expr {[llength $pins] ? [worst_path $side -through $pins] : {}}]
         if {![llength $path]} {
             puts "$check $direction $block: no path"
             continue
@@ -173,37 +305,34 @@ foreach {check side} $sides {
     result ${check}_across [expr {[llength $worst] && $worst >= 0}] \
         [expr {[llength $worst] ? [format "%.1f ps" $worst] : "no path across the pins"}]
 
-    # Every path from a register or memory to a register or memory. Port paths are left
-    # to each level's sign-off: their budgets count from the mean clock arrival of the
-    # level's own registers, and in one flat session that mean takes in the partitions'
-    # registers too, so a port path here is timed against another reference. The worst
-    # port path is printed, not judged.
-    set worst_path [find_timing_paths -path_delay $side -from $register_starts -to $register_ends \
-        -sort_by_slack -group_path_count 1]
-    if {[llength $worst_path]} {
-        set worst_path [lindex $worst_path 0]
-        set slack [get_property $worst_path slack]
-        puts [format "%s, every path between registers and memories: %.1f ps, %s to %s" $check $slack \
-            [get_full_name [get_property $worst_path startpoint]] \
-            [get_full_name [get_property $worst_path endpoint]]]
-        result $check [expr {$slack >= 0}] [format "%.1f ps" $slack]
+    set path [worst_path $side -from $register_starts -to $register_ends]
+    if {[llength $path]} {
+        puts [format "%s, every path between registers and memories: %.1f ps, %s to %s" $check {*}$path]
+        result $check [expr {[lindex $path 0] >= 0}] [format "%.1f ps" [lindex $path 0]]
     } else {
         result $check 0 "no path between registers"
     }
-    set port_paths [concat \
-        [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -sort_by_slack -group_path_count 1] \
-        [find_timing_paths -path_delay $side -to [all_outputs] -sort_by_slack -group_path_count 1]]
-    set port_path {}
-    foreach candidate $port_paths {
-        if {![llength $port_path] || [get_property $candidate slack] < [get_property $port_path slack]} {
-            set port_path $candidate
+
+    foreach kind {inputs outputs} selection [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+        set path [worst_path $side {*}$selection]
+        if {[llength $path]} {
+            puts [format "%s %s the %s: %.1f ps, %s to %s" $check [expr {$kind eq "inputs" ? "from" : "to"}] $kind {*}$path]
+            result ${check}_$kind [expr {[lindex $path 0] >= 0}] [format "%.1f ps" [lindex $path 0]]
+        } else {
+            result ${check}_$kind 0 "no path at the $kind"
         }
     }
-    if {[llength $port_path]} {
-        puts [format "note: %s at the ports, not judged here: %.1f ps, %s to %s" $check \
-            [get_property $port_path slack] \
-            [get_full_name [get_property $port_path startpoint]] \
-            [get_full_name [get_property $port_path endpoint]]]
+
+    if {$port_from ne ""} {
+        set ports [get_ports -quiet $port_from]
+        set cells [get_cells -quiet $port_to]
+        set path [expr {[llength $ports] && [llength $cells] ? [worst_path $side -from $ports -to $cells] : {}}]
+        if {[llength $path]} {
+            puts [format "%s from %s to %s: %.1f ps, %s to %s" $check $port_from $port_to {*}$path]
+            result ${check}_port_path [expr {[lindex $path 0] >= 0}] [format "%.1f ps, %s to %s" {*}$path]
+        } else {
+            result ${check}_port_path 0 "no path from $port_from to $port_to"
+        }
     }
 }
 puts ""

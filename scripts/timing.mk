@@ -16,6 +16,9 @@ FLAT_TOP_SPEF ?= $(TOP_FINAL_DIR)/$(TOP).spef
 FLAT_BLOCK_NETLIST ?= $(PHASE_FINAL_DIR)/$(PHASE).v
 FLAT_BLOCK_SPEF ?= $(PHASE_FINAL_DIR)/$(PHASE).spef
 FLAT_PARASITICS ?= extracted
+# the path from one input port to the input queue, reported on its own line
+FLAT_PORT_PATH_FROM ?= in_data[247]
+FLAT_PORT_PATH_TO ?= u_input_path.u_line_buffer.entry_data*
 FLAT_OUT ?= $(FLAT_DIR)/final
 
 # $(call flat_timing,OUT,TOP_NETLIST,TOP_SPEF,PARASITICS): one session a corner, and the
@@ -27,8 +30,9 @@ define flat_timing
 		TOP_NETLIST=$(2) TOP_SPEF=$(3) TOP_PARASITICS="$(4)" \
 		BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 		MAX_INSERTION=$(FLAT_MAX_INSERTION) MAX_SKEW=$(FLAT_MAX_SKEW) CORNER=$$corner \
+		PORT_PATH_FROM='$(FLAT_PORT_PATH_FROM)' PORT_PATH_TO='$(FLAT_PORT_PATH_TO)' \
 		$(PNR_RUN) scripts/flat_timing.tcl > $(1)/$$corner.log 2>&1 || status=1; \
-		grep -E '^(top:|note:|[a-z_]+ +(PASS|FAIL) |flat timing at)' $(1)/$$corner.log \
+		grep -E '^(top:|note:|reference |(setup|hold) (from|to) |[a-z_]+ +(PASS|FAIL) |flat timing at)' $(1)/$$corner.log \
 			|| tail -20 $(1)/$$corner.log; \
 	done; echo $$status > $(1)/status
 endef

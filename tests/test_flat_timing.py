@@ -1,4 +1,5 @@
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -15,6 +16,8 @@ def flat_timing(folder, **variables):
         "FLAT_TOP_SPEF": CASES / "sample_top.spef",
         "FLAT_BLOCK_NETLIST": CASES / "sample_block.v",
         "FLAT_BLOCK_SPEF": CASES / "sample_block.spef",
+        "FLAT_PORT_PATH_FROM": "d",
+        "FLAT_PORT_PATH_TO": "source",
         "FLAT_OUT": folder,
     }
     settings.update(variables)
@@ -28,14 +31,16 @@ def flat_timing(folder, **variables):
 
 
 def line(output, item):
-    return next(text for text in output.splitlines() if text.split()[:1] == [item])
+    return next(text for text in output.splitlines() if text.split()[:2] in ([item, "PASS"], [item, "FAIL"]))
 
 
 def test_sample_passes(tmp_path):
     code, output = flat_timing(tmp_path)
     assert code == 0, output
-    assert "flat timing at slow: 7 passed, 0 failed" in output
-    assert "flat timing at fast: 3 passed, 0 failed" in output
+    assert "flat timing at slow: 14 passed, 0 failed" in output
+    assert "flat timing at fast: 7 passed, 0 failed" in output
+    assert "clk from s" in line(output, "port_reference")
+    assert "d to source/D" in line(output, "setup_port_path")
 
 
 def test_late_block_clock_fails(tmp_path):
@@ -75,14 +80,67 @@ def test_missing_parasitics_fail(tmp_path):
     assert "missing " + str(tmp_path / "sample_block.spef") in output
 
 
-def test_port_paths_are_noted_not_judged(tmp_path):
-    # A port budget counts from the level's own registers, so a port miss here is
-    # printed and left to the level's sign-off; paths between registers still pass.
-    sdc = tmp_path / "sample.sdc"
-    sdc.write_text((CASES / "sample.sdc").read_text().replace(
-        "set_input_delay -clock clk -min 120", "set_input_delay -clock clk -min -500"))
+def sample_sdc(folder, old, new):
+    text = (CASES / "sample.sdc").read_text()
+    assert old in text
+    sdc = folder / "sample.sdc"
+    sdc.write_text(text.replace(old, new))
+    return sdc
+
+
+def test_tightened_input_hold_budget_fails(tmp_path):
+    sdc = sample_sdc(tmp_path, "$core -min 120 [get_ports d]", "$core -min -500 [get_ports d]")
     code, output = flat_timing(tmp_path / "run", FLAT_SDC=sdc)
-    assert code == 0, output
+    assert code != 0
+    assert " FAIL " in line(output, "hold_inputs")
+    assert " FAIL " in line(output, "hold_port_path")
+    assert " PASS " in line(output, "hold_outputs")
     assert " PASS " in line(output, "hold")
-    notes = (tmp_path / "run" / "fast.log").read_text()
-    assert "note: hold at the ports, not judged here: -" in notes
+    assert "flat timing at fast: 5 passed, 2 failed" in output
+
+
+def test_tightened_output_setup_budget_fails(tmp_path):
+    sdc = sample_sdc(tmp_path, "$core -max 200 [get_ports q]", "$core -max 700 [get_ports q]")
+    code, output = flat_timing(tmp_path / "run", FLAT_SDC=sdc, FLAT_CORNERS="slow")
+    assert code != 0
+    assert " FAIL " in line(output, "setup_outputs")
+    assert " PASS " in line(output, "setup_inputs")
+    assert " PASS " in line(output, "setup")
+
+
+def slack(output, item):
+    return float(line(output, item).split()[2])
+
+
+def test_port_budget_counts_from_the_top_registers(tmp_path):
+    # With both blocks clocked late, the SDC as read counts the port budgets from a
+    # block register near the mean of all six; the flat check counts them from the
+    # top's own two, so the port paths keep their slack.
+    code, output = flat_timing(tmp_path / "sample", FLAT_CORNERS="slow")
+    assert code == 0, output
+    netlist = CASES / "sample_top.v"
+    for instance in ("u_block0", "u_block1"):
+        skewed = tmp_path / f"late_{instance}.v"
+        subprocess.run([sys.executable, CASES / "delay_clock.py", netlist, skewed,
+                        "--instance", instance, "--buffers", "12"], check=True)
+        skewed.write_text(skewed.read_text().replace("delay_clk_", f"delay_{instance}_")
+                          .replace("delayed_clk_", f"delayed_{instance}_"))
+        netlist = skewed
+    code, late = flat_timing(tmp_path / "late", FLAT_TOP_NETLIST=netlist, FLAT_CORNERS="slow")
+    assert code != 0
+    assert " FAIL " in line(late, "skew")
+    assert "where the SDC as read took u_block" in late
+    assert line(late, "port_reference") == line(output, "port_reference")
+    own, every = re.search(r"mean arrival ([0-9.]+) ps at the top's own 2 registers, ([0-9.]+) ps at all 6",
+                           late).groups()
+    assert float(every) > float(own) + 100
+    for item in ("setup_inputs", "setup_outputs", "hold_inputs", "hold_outputs"):
+        assert " PASS " in line(late, item)
+        assert abs(slack(late, item) - slack(output, item)) < 5
+
+
+def test_named_port_path_without_a_path_fails(tmp_path):
+    code, output = flat_timing(tmp_path, FLAT_PORT_PATH_TO="sink", FLAT_CORNERS="slow")
+    assert code != 0
+    assert "no path from d to sink" in line(output, "setup_port_path")
+    assert " PASS " in line(output, "setup_inputs")

@@ -14,7 +14,9 @@ set_timing_derate -late 1.05 -net_delay
 # ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [all_outputs]
-set_input_delay -clock clk -max 200 [get_ports d]
-set_input_delay -clock clk -min 120 [get_ports d]
-set_output_delay -clock clk -max 200 [get_ports q]
-set_output_delay -clock clk -min 0 [get_ports q]
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 200 [get_ports d]
+set_input_delay {*}$core -min 120 [get_ports d]
+set_output_delay {*}$core -max 200 [get_ports q]
+set_output_delay {*}$core -min 0 [get_ports q]
