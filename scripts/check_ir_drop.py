@@ -1,51 +1,20 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import pathlib
-import re
 import sys
 
-from power_reports import Refused, changed_inputs
+from power_reports import Refused, read_ir_run
 
-ROOT = pathlib.Path(__file__).resolve().parent.parent
 MACRO = "fakeram_256x64"
 
 
 def read_run(folder):
     """Drop per rail, power and macro count of a full-load run with the ir check."""
-    path = folder / "report.json"
-    if not path.is_file():
-        raise Refused(f"no report at {path}")
-    report = json.loads(path.read_text())
-    if changed := changed_inputs(report):
-        raise Refused(f"{folder} is out of date: {', '.join(changed[:3])} changed since the run")
-    checks = report.get("checks", {})
-    power, ir = checks.get("power"), checks.get("ir")
-    if not power or power.get("status") != "pass":
-        raise Refused(f"the power check of {folder} did not pass ({power.get('status') if power else 'not run'})")
-    if not ir or ir.get("status") not in ("pass", "fail", "open"):
-        raise Refused(f"the ir check of {folder} gave no drop ({ir.get('status') if ir else 'not run'})")
-    run = re.search(r" on the run (\S+), mode", next((item["text"] for item in power["items"] if item["name"] == "total"), ""))
-    if not run or run.group(1) != "test=workload":
-        raise Refused(f"{folder} ran {run.group(1) if run else 'no workload'}, not the full load test=workload")
-    drops = {}
-    for item in ir["items"]:
-        rail = item["name"].removeprefix("drop/")
-        share = re.match(r"([\d.]+) %", item["text"])
-        if item["name"].startswith("drop/") and share:
-            drops[rail] = float(share.group(1))
-    if not drops:
-        raise Refused(f"the ir check of {folder} names no rail")
-    macros = 0
-    table = folder / "power" / "instances.tsv"
-    if table.is_file():
-        macros = sum(1 for line in table.read_text().splitlines() if line.split("\t")[1:2] == [MACRO])
-    figures = {name: entry["value"] for name, entry in power["figures"].items()}
-    block_power = {match.group(1): float(match.group(2)) for note in power["notes"]
-                   if (match := re.match(r"each (\S+) counts with the ([\d.]+) mW of its own run", note))}
-    sources = next((note for note in ir["notes"] if note.startswith("static")), "")
-    return {"folder": folder, "top": report.get("top"), "drops": drops, "power": figures.get("power_mw"),
-            "macro_power": figures.get("macro_power_mw"), "macros": macros, "blocks": block_power, "sources": sources}
+    run = read_ir_run(folder)
+    run["drops"] = {rail: figures["pct"] for rail, figures in run["rails"].items()}
+    table = run["folder"] / "power" / "instances.tsv"
+    run["macros"] = sum(1 for line in table.read_text().splitlines() if line.split("\t")[1:2] == [MACRO]) if table.is_file() else 0
+    return run
 
 
 def macro_share(run, own_blocks_mw):
@@ -113,8 +82,7 @@ def main():
         except Refused as error:
             print(f"{top['top']}: FAIL, {error}")
             ok = False
-        feeds = dict(part.split(" ", 1) for part in top["sources"].split(": ", 1)[-1].split("; ") if " " in part)
-        if unfed := [rail for rail in sorted(top["drops"]) if "power.sources" not in feeds.get(rail, "")]:
+        if unfed := [rail for rail in sorted(top["drops"]) if "power.sources" not in top["feeds"].get(rail, "")]:
             print(f"{top['top']}: FAIL, the drop on {', '.join(unfed)} is not fed from the bumps (power.sources)")
             ok = False
         for rail in sorted(set(partition["drops"]) | set(top["drops"])):

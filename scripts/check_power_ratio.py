@@ -5,55 +5,13 @@ import pathlib
 import re
 import sys
 
-from power_reports import Refused, changed_inputs
+from power_reports import LOAD_RUNS, Refused, read_power_run
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LOADS = {"full": "test=workload", "half": "test=half", "idle": "test=idle"}
-CELL_PARTS = ("clock", "sequential", "combinational")
-
-
-def bench_figures(path):
-    if not path.is_file():
-        raise Refused(f"no bench log at {path}")
-    return {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", path.read_text(errors="replace"), re.M)}
-
-
-def read_run(folder, load):
-    """Standard-cell and macro power of one load, from the sign-off report in folder."""
-    path = folder / "report.json"
-    if not path.is_file():
-        raise Refused(f"no report at {path}")
-    report = json.loads(path.read_text())
-    if changed := changed_inputs(report):
-        raise Refused(f"{folder} is out of date: {', '.join(changed[:3])} changed since the run")
-    power = report.get("checks", {}).get("power")
-    if not power or power.get("status") != "pass":
-        raise Refused(f"the power check of {folder} did not pass ({power.get('status') if power else 'not run'})")
-    items = {item["name"]: item["text"] for item in power["items"]}
-    run = re.search(r" on the run (\S+), mode", items.get("total", ""))
-    if not run or run.group(1) != LOADS[load]:
-        raise Refused(f"{folder} ran {run.group(1) if run else 'no workload'}, not {LOADS[load]}")
-    window = next((re.match(r"activity is counted from (\S+) to (\S+) ns", note) for note in power["notes"]
-                   if note.startswith("activity is counted from")), None)
-    if not window:
-        raise Refused(f"{folder} counted its activity over the whole run, not the {load}-load window")
-    start, end = float(window.group(1)), float(window.group(2))
-    bench = bench_figures(folder / "activity" / "run.log")
-    for edge, time in (("start", start), ("end", end)):
-        expected = bench.get(f"{load}_window_{edge}_ns")
-        if expected is None or abs(expected - time) > 1e-5 * expected:
-            raise Refused(f"the window of {folder} has its {edge} at {time} ns, not at the FIGURE {load}_window_{edge}_ns ({expected})")
-    figures = {name: entry["value"] for name, entry in power["figures"].items()}
-    missing = [f"{part}_power_mw" for part in CELL_PARTS + ("macro",) if f"{part}_power_mw" not in figures]
-    if missing:
-        raise Refused(f"{folder} gives no {', '.join(missing)}")
-    cells = sum(figures[f"{part}_power_mw"] for part in CELL_PARTS)
-    return {"folder": folder, "run": run.group(1), "start": start, "end": end, "cells": cells,
-            "macros": figures["macro_power_mw"], "busy": bench.get("busy_fraction"), "top": report.get("top")}
 
 
 def read_level(folders):
-    runs = {load: read_run(pathlib.Path(folder), load) for load, folder in zip(LOADS, folders)}
+    runs = {load: read_power_run(folder, load) for load, folder in zip(LOAD_RUNS, folders)}
     busy = runs["half"]["busy"]
     if busy is None:
         raise Refused(f"the half-load run in {runs['half']['folder']} printed no FIGURE busy_fraction")
@@ -133,7 +91,7 @@ def main():
     if "partition" in levels and "top" in levels:
         partition, top = levels["partition"], levels["top"]
         whole = {load: {"run": top[load]["run"], "cells": top[load]["cells"] + arguments.copies * partition[load]["cells"]}
-                 for load in LOADS}
+                 for load in LOAD_RUNS}
         show(f"whole block, the top's own cells and {arguments.copies} times those of {copy[0]}:", whole)
         ok &= judge_ratios("whole block", whole, limits)
     elif arguments.top is None and "partition" in levels:

@@ -21,6 +21,7 @@ power_folders = $(foreach load,$(POWER_LOADS),$(POWER_RUNS)/$(1)-power-$(load))
 .PHONY: power-runs-phase power-runs-top check-power check-power-phase
 .PHONY: check-power-ratio check-power-ratio-phase check-ir-drop check-ir-drop-phase
 .PHONY: check-clock-gating check-clock-gating-phase check-vt-mix check-vt-mix-phase check-idle-macros
+.PHONY: power-activity
 
 # One sign-off run per load, one at a time, since each needs several GB. A failed check
 # does not stop the next load: the scripts below judge the reports.
@@ -74,10 +75,27 @@ check-vt-mix:
 check-vt-mix-phase:
 	$(PYTHON) scripts/check_vt_mix.py --partition $(PHASE_FINAL_DIR)/$(PHASE).v
 
-# chip enables in the idle window, on the RTL
+# bench activity by load on the RTL: chip enables, busy cycles and beats, read over the
+# windows of the power runs
+ACTIVITY_FILES = $(TOP_RTL) $(wildcard tb/models/*.sv) tb/gromwell_tb.sv tests/power/macro_activity_tb.sv
+activity_logs = $(foreach load,$(1),$(POWER_DIR)/activity-$(load)/sim.log)
+
+# $(call activity_run,LOAD)
+define activity_run
+	mkdir -p $(POWER_DIR)/activity-$(1) && rm -f $(POWER_DIR)/activity-$(1)/sim.status
+	printf '%s\n' $(ACTIVITY_FILES) +test=$(POWER_TEST_$(1)) > $(POWER_DIR)/activity-$(1)/files.f
+	$(call simulate,$(POWER_DIR)/activity-$(1),macro_activity_tb)
+	@test "$$(cat $(POWER_DIR)/activity-$(1)/sim.status)" = 0 || (tail -5 $(POWER_DIR)/activity-$(1)/sim.log; false)
+
+endef
+
+power-activity:
+	$(foreach load,$(POWER_LOADS),$(call activity_run,$(load)))
+
+# no chip enable in the idle window
 check-idle-macros:
-	$(PYTHON) scripts/check_idle_macros.py --out $(POWER_DIR)/idle_macros --threads $(POWER_CORES) \
-		--files $(TOP_RTL) $(wildcard tb/models/*.sv) tb/gromwell_tb.sv tests/power/idle_macros_tb.sv
+	$(call activity_run,idle)
+	$(PYTHON) scripts/check_idle_macros.py --log $(call activity_logs,idle)
 
 check-power: check-power-ratio check-ir-drop check-clock-gating check-vt-mix check-idle-macros
 

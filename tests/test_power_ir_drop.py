@@ -51,3 +51,12 @@ def test_drop_listed_as_pending_is_read(tmp_path):
     code, output = check("--partition", tmp_path / "case" / "deconv_phase-full", "--top", tmp_path / "case" / "gromwell_deconv-full")
     assert "gave no drop" not in output
     assert "VDD: 1.25 x (0.870% + 1.600%) = 3.088% (at most 3%) FAIL" in output
+
+
+def test_drop_item_without_place_is_refused(tmp_path):
+    shutil.copytree(CASE, tmp_path / "case")
+    report = tmp_path / "case" / "gromwell_deconv-full" / "report.json"
+    report.write_text(report.read_text().replace("11.2 mV at cell_VDD (60.0, 130.0)", "11.2 mV"))
+    code, output = check("--partition", tmp_path / "case" / "deconv_phase-full", "--top", tmp_path / "case" / "gromwell_deconv-full")
+    assert code != 0
+    assert "top: FAIL, the ir item drop/VDD of" in output and "names no drop and place" in output

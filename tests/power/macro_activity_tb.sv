@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module idle_macros_tb;
+module macro_activity_tb;
 
   localparam int MACROS = 76;
 
@@ -29,14 +29,32 @@ module idle_macros_tb;
     end
   end
 
-  initial $display("MACROS %0d watched", MACROS);
+  logic active_last = 1'b0;
 
-  // changes of chip enable, seen on the edge that the macro samples it
+  // the top's own macros, then each partition's
+  initial begin
+    $display("MACROS %0d watched", MACROS);
+    $display("GROUP top 0 27");
+    for (int p = 0; p < 4; p++)
+      $display("GROUP u_phase%0d %0d %0d", p, 28 + 12 * p, 39 + 12 * p);
+  end
+
+  // changes of chip enable and of the pass counted by PERF_ACTIVE, and the beats taken,
+  // each seen on the edge that samples it
   always @(posedge u_bench.clk) begin
     for (int m = 0; m < MACROS; m++)
-      if (enable[m] != enable_last[m])
+      if (enable[m] !== enable_last[m])
         $display("MACRO %0d %0d %0.3f", m, enable[m], $realtime);
     enable_last <= enable;
+
+    if (u_bench.dut.pass_active !== active_last)
+      $display("ACTIVE %0d %0.3f", u_bench.dut.pass_active, $realtime);
+    active_last <= u_bench.dut.pass_active;
+
+    if (u_bench.in_valid && u_bench.in_ready === 1'b1)
+      $display("BEAT in %0.3f", $realtime);
+    if (u_bench.out_valid === 1'b1 && u_bench.out_ready)
+      $display("BEAT out %0.3f", $realtime);
   end
 
 endmodule
