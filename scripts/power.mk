@@ -21,7 +21,7 @@ power_folders = $(foreach load,$(POWER_LOADS),$(POWER_RUNS)/$(1)-power-$(load))
 .PHONY: power-runs-phase power-runs-top check-power check-power-phase
 .PHONY: check-power-ratio check-power-ratio-phase check-ir-drop check-ir-drop-phase
 .PHONY: check-clock-gating check-clock-gating-phase check-vt-mix check-vt-mix-phase check-idle-macros
-.PHONY: power-activity
+.PHONY: power-activity power-tables
 
 # One sign-off run per load, one at a time, since each needs several GB. A failed check
 # does not stop the next load: the scripts below judge the reports.
@@ -97,10 +97,19 @@ check-idle-macros:
 	$(call activity_run,idle)
 	$(PYTHON) scripts/check_idle_macros.py --log $(call activity_logs,idle)
 
+# tables of power by load and of the drop at 1.25 times full load, in reStructuredText
+POWER_MODE ?= func
+POWER_CORNER ?= TT
+
+power-tables: power-activity
+	$(PYTHON) scripts/power_tables.py --partition $(call power_folders,$(PHASE)) --top $(call power_folders,$(TOP)) \
+		--activity $(call activity_logs,$(POWER_LOADS)) --mode $(POWER_MODE) --corner $(POWER_CORNER) \
+		--cases tests/cases --sources signoff/$(TOP).toml --out $(POWER_DIR)
+
 check-power: check-power-ratio check-ir-drop check-clock-gating check-vt-mix check-idle-macros
 
 check-power-phase: check-power-ratio-phase check-ir-drop-phase check-clock-gating-phase check-vt-mix-phase check-idle-macros
 
-SIGNOFF_CHECKS += power-runs-phase power-runs-top check-power
+SIGNOFF_CHECKS += power-runs-phase power-runs-top check-power power-tables
 
 CLEAN_DIRS += $(POWER_DIR)
