@@ -21,7 +21,7 @@ power_folders = $(foreach load,$(POWER_LOADS),$(POWER_RUNS)/$(1)-power-$(load))
 .PHONY: power-runs-phase power-runs-top check-power check-power-phase
 .PHONY: check-power-ratio check-power-ratio-phase check-ir-drop check-ir-drop-phase
 .PHONY: check-clock-gating check-clock-gating-phase check-vt-mix check-vt-mix-phase check-idle-macros
-.PHONY: power-activity power-tables
+.PHONY: power-activity power-tables ir-maps
 
 # One sign-off run per load, one at a time, since each needs several GB. A failed check
 # does not stop the next load: the scripts below judge the reports.
@@ -105,6 +105,13 @@ power-tables: power-activity
 	$(PYTHON) scripts/power_tables.py --partition $(call power_folders,$(PHASE)) --top $(call power_folders,$(TOP)) \
 		--activity $(call activity_logs,$(POWER_LOADS)) --mode $(POWER_MODE) --corner $(POWER_CORNER) \
 		--cases tests/cases --sources signoff/$(TOP).toml --out $(POWER_DIR)
+
+# drop maps of the full-load runs, with the feed points that sign-off used
+ir-maps:
+	$(PYTHON) scripts/ir_map.py --run $(POWER_RUNS)/$(PHASE)-power-full --def $(PHASE_FINAL_DIR)/$(PHASE).def \
+		--feeds pins --out $(POWER_DIR)/ir_map_$(PHASE).png
+	$(PYTHON) scripts/ir_map.py --run $(POWER_RUNS)/$(TOP)-power-full --def $(TOP_FINAL_DIR)/$(TOP).def \
+		--feeds signoff/$(TOP).toml --blocks $(PHASE_LEF) --bin 2 --out $(POWER_DIR)/ir_map_$(TOP).png
 
 check-power: check-power-ratio check-ir-drop check-clock-gating check-vt-mix check-idle-macros
 

@@ -176,3 +176,58 @@ def test_harness_watching_fewer_macros_is_refused(tmp_path):
     assert code != 0
     assert "do not share out the 76 watched macros" in output
 
+
+# drop maps
+
+def write_partition_def(path, shapes=2):
+    pins = "\n".join(f"        + LAYER M6 ( -100000 {y} ) ( 0 {y + 288} )" for y in (-1000, -60000)[:shapes])
+    path.write_text(f"""VERSION 5.8 ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+PINS 2 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+{pins}
+        + LAYER M2 ( -2 -500 ) ( 16 -480 )
+        + FIXED ( 100000 99000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+{pins}
+        + FIXED ( 100000 98000 ) N ;
+END PINS
+END DESIGN
+""")
+
+
+def draw(run, layout, out, *options):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "ir_map.py"), "--run", str(run), "--def", str(layout),
+                             "--out", str(out), *options], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_drop_map_is_drawn(tmp_path):
+    case = make_case(tmp_path)
+    write_partition_def(tmp_path / "phase.def")
+    code, output = draw(case / "deconv_phase-full", tmp_path / "phase.def", tmp_path / "map.png", "--feeds", "pins")
+    assert code == 0, output
+    assert (tmp_path / "map.png").read_bytes()[:4] == b"\x89PNG"
+    assert "VDD worst 0.400%, VSS worst 0.300%" in output
+
+
+def test_drop_map_of_another_voltage_file_is_refused(tmp_path):
+    case = make_case(tmp_path)
+    write_partition_def(tmp_path / "phase.def")
+    voltages = case / "deconv_phase-full" / "ir" / "VSS.voltage.csv"
+    voltages.write_text(voltages.read_text().replace("cell_b,VSS,M1,60.0,80.0,0.000525", "cell_b,VSS,M1,60.0,80.0,0.000100"))
+    voltages.write_text(voltages.read_text().replace("cell_a,VSS,M1,20.0,30.0,0.002100", "cell_a,VSS,M1,20.0,30.0,0.004200"))
+    code, output = draw(case / "deconv_phase-full", tmp_path / "phase.def", tmp_path / "map.png", "--feeds", "pins")
+    assert code != 0
+    assert "is not the 2.1 mV of the report" in output
+
+
+def test_drop_map_with_other_feed_pins_is_refused(tmp_path):
+    case = make_case(tmp_path)
+    write_partition_def(tmp_path / "phase.def", shapes=1)
+    code, output = draw(case / "deconv_phase-full", tmp_path / "phase.def", tmp_path / "map.png", "--feeds", "pins")
+    assert code != 0
+    assert "the DEF has 1 VDD pin shapes on M6, sign-off fed 2" in output
