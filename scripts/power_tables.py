@@ -147,7 +147,7 @@ def power_text(loads, rows, ratios, arguments):
     body = []
     for name, values in ratios["levels"].items():
         body.append([name] + [f"{100 * values[load]:.1f}%" for load in ("idle", "half")])
-    body.append([f"budget (specification, standard-cell power)", f"at most {100 * arguments.idle_max:g}%",
+    body.append(["budget (specification, standard-cell power)", f"at most {100 * arguments.idle_max:g}%",
                  f"at most {100 * arguments.half_max:g}%"])
     body.append(["whole block against the budget"] + [ratios["verdict"][load] for load in ("idle", "half")])
     lines += list_table("Standard cells at idle and half load, as a share of full load", ["Level", "Idle", "Half load"], body)
