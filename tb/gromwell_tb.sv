@@ -1003,6 +1003,63 @@ module gromwell_tb;
     end
   endtask
 
+  // BIST rounds, each read against +bist_expectN=HEX (N from 1 to +bist_rounds). A gate-level
+  // bench that chooses the faulty macros of each round follows bist_round.
+  localparam int MACROS = 76;
+  int bist_round = 0;
+
+  function automatic string macro_list(input logic [MACROS-1:0] flags);
+    string text = "";
+    for (int macro = 0; macro < MACROS; macro++)
+      if (flags[macro] === 1'b1) text = {text, text == "" ? "" : " ", $sformatf("%0d", macro)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  task automatic test_bist_map();
+    int rounds;
+    int polls;
+    logic [MACROS-1:0] expected;
+    logic [MACROS-1:0] found;
+    logic [31:0] status;
+    logic [31:0] word;
+    if (!$value$plusargs("bist_rounds=%d", rounds)) rounds = 1;
+    watchdog_cycles = 5000 * (rounds + 1);
+    for (int round = 1; round <= rounds; round++) begin
+      if (!$value$plusargs($sformatf("bist_expect%0d=%%h", round), expected))
+        fail($sformatf("test=bist_map needs +bist_expect%0d=HEX", round));
+      bist_round = round;
+      csr_write_word(ADDR_CTRL, CTRL_BIST_START);
+      polls = 0;
+      do begin
+        wait_cycles(40);
+        csr_read_word(ADDR_STATUS, status);
+        polls++;
+        if (polls > 2000) fail("BIST_DONE never rose");
+      end while (!(status & STATUS_BIST_DONE));
+
+      csr_read_word(ADDR_BIST_FAIL0, word);
+      found[31:0] = word;
+      csr_read_word(ADDR_BIST_FAIL1, word);
+      found[63:32] = word;
+      csr_read_word(ADDR_BIST_FAIL2, word);
+      found[MACROS-1:64] = word[MACROS-65:0];
+      if (word[31:MACROS-64] !== '0) fail($sformatf("BIST_FAIL2 reads 0x%08h", word));
+      if (found !== expected) begin
+        $display("BIST round %0d: flags set on macros expected to pass: %s", round, macro_list(found & ~expected));
+        $display("BIST round %0d: flags clear on macros expected to fail: %s", round, macro_list(expected & ~found));
+        fail($sformatf("BIST round %0d: fail map 0x%019h, expected 0x%019h", round, found, expected));
+      end
+      if ((status & (STATUS_BUSY | STATUS_BIST_BUSY | STATUS_BIST_FAIL)) !== (expected != '0 ? STATUS_BIST_FAIL : '0))
+        fail($sformatf("STATUS is 0x%02h after BIST round %0d", status, round));
+      if (expected == '0)
+        $display("BIST round %0d: no fail flag set, %0d of %0d macros pass", round, MACROS, MACROS);
+      else
+        $display("BIST round %0d: %0d fail flags set, exactly those of the faulty macros %s", round,
+                 $countones(found), macro_list(found));
+    end
+    $display("BIST map: %0d of %0d rounds pass", rounds, rounds);
+  endtask
+
   // a core clock below the register clock keeps the completion high for several csr_clk cycles
   // after the request falls, so the next transfer must wait for it to fall
   task automatic test_slow_core();
@@ -1036,6 +1093,7 @@ module gromwell_tb;
       "reset_csr": test_reset_csr();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_map": test_bist_map();
       "slow_core": test_slow_core();
       default: fail({"unknown test ", test_name});
     endcase
