@@ -8,6 +8,7 @@ include tools/equiv.mk
 .PHONY: equiv-phase equiv-top equiv-top-routed check-scan-phase check-scan-top check-xreset check-xreset-rtl
 .PHONY: check-xreset-phase check-xreset-top test-checks equiv-phase-swapped check-scan-phase-broken
 .PHONY: equiv-netlist check-scan-netlist check-xreset-design synth-sample
+.PHONY: check-bist-phase check-bist-top check-bist-design check-bist-phase-wrong
 
 PHASE_FINAL_NETLIST = $(PHASE_FINAL_DIR)/$(PHASE).v
 PHASE_CHAINS = $(PHASE_DIR)/reports/scan_chains.txt
@@ -82,6 +83,36 @@ check-scan-phase: $(PHASE_FINAL_NETLIST) $(PHASE_CHAINS) $(SIM_MODELS)
 check-scan-top: $(TOP_FINAL_NETLIST) $(TOP_CHAINS) $(PHASE_FINAL_NETLIST) $(PHASE_CHAINS) $(SIM_MODELS)
 	$(call scan_check,$(TOP),$(TOP_FINAL_NETLIST) $(PHASE_FINAL_NETLIST),$(TOP_CHAINS),$(PHASE)=$(PHASE_CHAINS),clk csr_clk,rst_n=1 csr_rst_n=1,$(CHECKS_DIR)/scan_top)
 
+# memory BIST through the register port: $(call bist_run,NETLISTS,RTL,FAULTS,DIR,OPTIONS)
+# Sign-off's gate-level simulation runs test=bist and test=bist_fault on one level's final
+# netlist at a time, with the other level in RTL, and faults every macro at once, so it would
+# not see a flag wired to the wrong macro. Here both final netlists run together, and the
+# coded faults give each macro a pattern of faulty rounds of its own.
+define bist_run
+	mkdir -p $(4) && rm -f $(4)/sim.status
+	$(PYTHON) scripts/check_bist.py --top $(TOP) --block $(PHASE) --netlist $(1) --rtl $(2) \
+		--bench tb/gromwell_tb.sv --models $(SIM_MODELS) --faults $(3) $(5) --out $(4)
+	$(call simulate,$(4),bist_tb)
+	@grep -E '^(BIST |BENCH FAIL)' $(4)/sim.log || tail -20 $(4)/sim.log
+endef
+
+define bist_check
+	$(call bist_run,$(1),$(2),$(3),$(4),$(5))
+	@test "$$(cat $(4)/sim.status)" = 0 && grep -q '^BENCH PASS' $(4)/sim.log
+endef
+
+BIST_PHASE_NETLISTS = $(PHASE_FINAL_NETLIST)
+BIST_TOP_NETLISTS = $(TOP_FINAL_NETLIST) $(PHASE_FINAL_NETLIST)
+
+# the partition's final netlist in all four places of the RTL top
+check-bist-phase: $(PHASE_FINAL_NETLIST) $(SIM_MODELS)
+	$(call bist_check,$(BIST_PHASE_NETLISTS),$(TOP_RTL),none,$(CHECKS_DIR)/bist_phase)
+	$(call bist_check,$(BIST_PHASE_NETLISTS),$(TOP_RTL),coded,$(CHECKS_DIR)/bist_phase_faults)
+
+check-bist-top: $(TOP_FINAL_NETLIST) $(PHASE_FINAL_NETLIST) $(SIM_MODELS)
+	$(call bist_check,$(BIST_TOP_NETLISTS),,none,$(CHECKS_DIR)/bist_top)
+	$(call bist_check,$(BIST_TOP_NETLISTS),,coded,$(CHECKS_DIR)/bist_top_faults)
+
 # reset from unknown: $(call xreset_check,TOP,FILES,SETTINGS,DIR)
 define xreset_check
 	mkdir -p $(4) && rm -f $(4)/sim.status
@@ -119,6 +150,9 @@ check-scan-netlist: $(SIM_MODELS)
 check-xreset-design: $(RTL_MODELS)
 	$(call xreset_check,$(XRESET_TOP),$(XRESET_FILES) $(RTL_MODELS),$(XRESET_SETTINGS),$(XRESET_DIR))
 
+check-bist-design: $(SIM_MODELS)
+	$(call bist_check,$(BIST_NETLISTS),$(BIST_RTL),$(BIST_FAULTS),$(BIST_DIR),$(BIST_OPTIONS))
+
 synth-sample:
 	$(call synthesize,$(SAMPLE_TOP),$(SAMPLE_RTL),$(SAMPLE_SDC),$(SAMPLE_NETLIST))
 
@@ -139,6 +173,13 @@ check-scan-phase-broken: $(PHASE_FINAL_NETLIST) $(PHASE_CHAINS) $(SIM_MODELS)
 	@grep -q '^scan shift: 1 of 8 chains FAIL' $(CHECKS_DIR)/scan_phase_broken/sim.log
 	@echo "check-scan-phase-broken: the broken chain is found, as it must be"
 
+# The expected flag of macro 40, faulty in the first round, is turned over.
+check-bist-phase-wrong: $(PHASE_FINAL_NETLIST) $(SIM_MODELS)
+	$(call bist_run,$(BIST_PHASE_NETLISTS),$(TOP_RTL),coded,$(CHECKS_DIR)/bist_phase_wrong,--flip 40)
+	@test "$$(cat $(CHECKS_DIR)/bist_phase_wrong/sim.status)" != 0
+	@grep -q '^BIST round 1: flags set on macros expected to pass: 40$$' $(CHECKS_DIR)/bist_phase_wrong/sim.log
+	@echo "check-bist-phase-wrong: the flag of macro 40 is found against the expectation, as it must be"
+
 test-checks:
 	$(PYTHON) -m pytest -q tests/test_checks.py
 
@@ -153,4 +194,5 @@ check-mutant-stand-in-unmutated:
 	! $(PYTHON) scripts/check_mutant_stand_in.py --out $(CHECKS_DIR)/mutant_stand_in_unmutated --unmutated
 
 TEST_TARGETS += equiv-phase equiv-top-routed equiv-top check-scan-phase check-xreset check-mutant-stand-in
+TEST_TARGETS += check-bist-phase check-bist-top
 CLEAN_DIRS += $(CHECKS_DIR)
