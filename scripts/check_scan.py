@@ -67,6 +67,46 @@ def chain_lengths(top, netlists, report, block_reports):
     return lengths
 
 
+# flops and lockup latches of each chain, those inside the blocks included
+def chain_makeup(top, netlists, report, block_reports):
+    cells = check_netlist.instances(netlists[top])
+    blocks = {module: chain_makeup(module, netlists, path, {}) for module, path in block_reports.items()}
+    makeup = []
+    for index, chain in enumerate(read_chains(report)):
+        entry = {"flops": 0, "latches": 0, "blocks": {}}
+        for name in chain["names"]:
+            master = cells.get(name, "")
+            if SCAN_FLOP.match(master):
+                entry["flops"] += 1
+            elif LATCH.match(master):
+                entry["latches"] += 1
+            elif master in blocks:
+                inner = blocks[master][index]
+                entry["flops"] += inner["flops"]
+                entry["latches"] += inner["latches"]
+                instances, flops = entry["blocks"].get(master, (0, 0))
+                entry["blocks"][master] = (instances + 1, flops + inner["flops"])
+        makeup.append(entry)
+    return makeup
+
+
+def length_report(top, makeup, period_ns):
+    lines = []
+    for index, entry in enumerate(makeup):
+        parts = [f"{flops} in {instances} {module}" for module, (instances, flops) in entry["blocks"].items()]
+        own = entry["flops"] - sum(flops for _, flops in entry["blocks"].values())
+        split = f" ({', '.join(parts + [f'{own} in {top}'])})" if parts else ""
+        latches = entry["latches"]
+        lines.append(f"scan length chain {index}: {entry['flops']} flops{split}, "
+                     f"{latches} latch{'' if latches == 1 else 'es'}")
+    longest = max(range(len(makeup)), key=lambda index: makeup[index]["flops"])
+    cycles = makeup[longest]["flops"]
+    lines.append(f"scan length: {len(makeup)} chains of {min(entry['flops'] for entry in makeup)} to {cycles} flops; "
+                 f"the longest, chain {longest}, shifts in {cycles * period_ns / 1000:.2f} us at "
+                 f"{1000 / period_ns:g} MHz ({cycles} cycles)")
+    return lines
+
+
 def write_bench(path, top, top_ports, lengths, clocks, holds, period_ns, margin):
     chains = len(lengths)
     cycles = max(lengths) + margin
@@ -228,6 +268,13 @@ def main():
             handle.write(os.path.abspath(path) + "\n")
     print(f"{arguments.top}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{cycles} shift cycles")
+
+    # a lockup latch adds no shift cycle
+    lines = length_report(arguments.top, chain_makeup(arguments.top, netlists, arguments.chains, block_reports),
+                          arguments.period_ns)
+    with open(os.path.join(arguments.out, "lengths.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
     return 0
 
 
