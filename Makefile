@@ -156,6 +156,7 @@ endif
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
+include scripts/docs.mk
 include ci.mk
 
 # checks for CI; other fragments add their own to TEST_TARGETS
