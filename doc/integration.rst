@@ -1,23 +1,38 @@
 Integration notes
 =================
 
-GROMWELL-DECONV is delivered as one hardened block, ``gromwell_deconv``, that holds four instances of the hardened partition ``deconv_phase``.
-This note lists what the chip needs to place, connect, time and power it.
-The port and register behaviour is in the interface document, and the internal structure in the specification.
+GROMWELL-DECONV is delivered as one hardened block, ``gromwell_deconv``, that holds four instances of the hardened partition ``deconv_phase`` and 76 SRAM macros.
+This note gives what the chip needs to place, connect, clock, time, power and test it.
+The port and register behaviour is in the interface document and the internal structure in the specification.
 
-Placement
+Figures taken from a layout name the run that measured them.
+Where that run was made on the layout of commit ``c2e03cb``, the figure is marked (c2e03cb) and must be measured again on the final layout before hand-off.
+The pin table and the die outline are generated from the layout itself (see `Pin table`_).
+
+Outline
+-------
+
+The die is an L-shaped polygon in a bounding box of about 3:2.
+Its upper-right quarter is outside the die and is left to the NPU's shared-buffer controller.
+Because the die is the polygon itself, the block's rows, straps and wires all stay out of that quarter, and the controller can abut both inner edges.
+The vertices, the bounding box and the corners of the cut-out quarter are listed with the pin table.
+
+Both streams face the controller across the inner edges.
+The input stream climbs the inner vertical edge on M6, with ``clk`` and ``rst_n`` just above the notch corner, and the output stream runs east along the inner horizontal edge on M5.
+The register port and the test access pins stand on the west edge on M4.
+Pins on the inner edges stand 0.096 um back from the edge, so that the router keeps the wide-metal spacing of M5 and M6 to the cut-out.
+
+Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh over the whole L.
+No layer is left for chip routes across the block, so they must run around it.
+
+Pin table
 ---------
 
-The block is an L-shaped polygon in a 3:2 bounding box of about 614 x 409 um.
-Its upper-right quarter is outside the block and is meant for the NPU's shared-buffer controller.
-Both streams sit on the two inner edges of the L, facing that controller: the input stream on the vertical edge and the output stream on the horizontal edge, with ``clk`` and ``rst_n`` next to the corner.
-The register port and the test access pins sit on the left edge.
-The pin order is listed in the specification, under Floorplan.
+The table is generated from the top's final DEF by ``make pin-table`` and must be generated again from every layout that is handed off.
+Each signal pin is a stub drawn on the edge and centred on a routing track of its layer.
+The output stream skips the tracks under the M7 power straps, so its buses break into runs of equal step.
 
-Signals inside the block use M1 to M7.
-M8 and M9 carry the block's power mesh, which expects bumps on a 50 um pitch in both directions with VDD and VSS alternating; the bump positions that the block's IR analysis used are written by the flow next to the top's database.
-Both layers are covered with 1.5 um straps of both nets every 2.5 um, so a 16 um bump pad lands on three M9 straps of its own net; the IR analysis feeds each bump at five points along each of those straps.
-A package with smaller pads, or with one via a bump, gives a higher drop than the block's analysis.
+.. include:: pins.rst
 
 Clocks and resets
 -----------------
@@ -26,21 +41,75 @@ Clocks and resets
    :header-rows: 1
 
    * - Port
-     - Frequency
+     - Mode
+     - Period
      - Relation
    * - ``clk``
-     - 1.41 GHz (709 ps)
+     - func
+     - 709 ps (1.41 GHz)
      - core clock
    * - ``csr_clk``
-     - 250 MHz (4.0 ns)
-     - asynchronous to ``clk``
-   * - ``clk``, ``csr_clk`` in scan shift
-     - 100 MHz
-     - driven by the tester
+     - func
+     - 4.0 ns (250 MHz)
+     - asynchronous to ``clk``, faster or slower
+   * - ``clk``, ``csr_clk``
+     - shift
+     - 10 ns (100 MHz)
+     - both from the tester, in phase
 
-The clock insertion inside the block is at most 645 ps from the ``clk`` pin at SS with OCV, and the chip's clock tree should balance the block's ``clk`` pin against that figure.
-Each reset asserts asynchronously and is synchronized inside the block, so ``rst_n`` and ``csr_rst_n`` can come from any source.
-Either reset may be applied alone; the interface document says what each does.
+The register port is the only crossing between the domains.
+Its request level enters ``clk`` through a two-flop synchronizer (``sync_2ff``), its address, write flag and data are held stable from two ``csr_clk`` cycles before the request rises, and its completion level returns to ``csr_clk`` through a second ``sync_2ff``.
+The crossing works for either clock being the faster one, and the bench runs the core at 10 ns against the 4 ns register port (``test=slow_core``).
+
+Each reset pin asserts asynchronously and is released through a ``reset_sync`` in its own domain, two rising edges of its own clock after the pin rises.
+The registers behind the synchronizers have synchronous resets, so both clocks must run while a reset is held.
+``in_ready``, ``out_valid`` and ``csr_ack`` fall as soon as their reset pin falls.
+The register port also sees the core reset through a third ``reset_sync`` on ``csr_clk`` and gives no acknowledge while the core is in reset.
+The resets can therefore come from any source and be released in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Input
+     - Drives
+   * - ``u_core_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - the core reset of every core unit and, through a register, each partition's ``rst_n``
+   * - ``u_csr_reset_sync``
+     - ``csr_clk``
+     - ``csr_rst_n``
+     - the register-port side of ``csr_port``
+   * - ``u_csr_port.u_core_running_sync``
+     - ``csr_clk``
+     - the synchronized core reset
+     - holds ``csr_ack`` low while the core is in reset
+   * - ``u_csr_port.u_request_sync``
+     - ``clk``
+     - forwarded request
+     - the core side of the register port
+   * - ``u_csr_port.u_completion_sync``
+     - ``csr_clk``
+     - completion
+     - ``csr_ack``
+
+At power-up both resets must be held low with both clocks running.
+The four-state reset check (``make check-xreset``) starts every register unknown, holds both resets for 64 ns (16 ``csr_clk`` cycles) and finds ``in_ready``, ``out_valid``, ``out_last`` and ``csr_ack`` known in every cycle after the release (own-checks-5, c2e03cb).
+Later, either reset may be applied alone, with the effects given in the interface document (Interface, Resets).
+The bench applies core resets of 1 to 60 core cycles and register-port resets of 2 to 5 register-port cycles in mid-traffic.
+The macros keep their contents through either reset, so weights stay loaded.
+
+In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly.
+
+Clock insertion
+   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (501.0 ps in ``make check-flat``, own-checks-5, c2e03cb).
+   The chip's tree should balance the block's ``clk`` pin against the mean arrival at the port registers below.
+
+Jitter
+   Both clocks are timed with 21 ps of setup and 8 ps of hold uncertainty.
+   Jitter at the block's clock pins beyond these figures is not covered by its timing.
 
 Timing budgets at the ports
 ---------------------------
@@ -49,28 +118,202 @@ Timing budgets at the ports
    :header-rows: 1
 
    * - Ports
-     - Mode
-     - Input and output delay
-   * - ``in_*``, ``out_*``, ``scan_*``
-     - functional
-     - 285 ps, minimum 0
-   * - ``csr_*``
-     - functional
-     - 2.0 ns, minimum 0
-   * - every port
-     - scan shift
-     - 3.0 ns of 10 ns
+     - Direction
+     - Clock
+     - func, max and min
+     - shift, max and min
+   * - ``in_valid``, ``in_data``, ``out_ready``, ``scan_in``
+     - in
+     - ``clk``
+     - 285 ps, 0
+     - 3.0 ns, 0
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_last``, ``scan_out``
+     - out
+     - ``clk``
+     - 285 ps, 0
+     - 3.0 ns, 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - ``clk``
+     - held at 0
+     - held at 1
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - ``csr_clk``
+     - 2.0 ns, 0
+     - 3.0 ns, 0
+   * - ``csr_ack``, ``csr_rdata``
+     - out
+     - ``csr_clk``
+     - 2.0 ns, 0
+     - 3.0 ns, 0
+   * - ``rst_n``
+     - in
+     - none
+     - at most 709 ps to its synchronizer, no hold check
+     - held at 1
+   * - ``csr_rst_n``
+     - in
+     - none
+     - at most 4.0 ns to its synchronizer, no hold check
+     - held at 1
 
-Budgets count from the mean clock arrival at the block's registers.
-The block was timed with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load on every port.
+Budgets count from the mean clock arrival at the block's port registers of the port's clock, at every corner.
+An input may take up to the maximum after that edge to reach its pin and must not change before it.
+An output budget is what the chip takes from the pin to its capturing register, setup included, and a minimum of 0 means the chip's path needs no delay for hold.
+The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
+The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (25.9 ps and 4.3 ps at SS, top-signoff-5, c2e03cb).
+
+.. list-table:: Mean clock arrival at the port registers (top-signoff-5, c2e03cb)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 433.7 ps
+     - 322.0 ps
+     - 258.9 ps
+   * - ``csr_clk``
+     - 283.9 ps
+     - 219.9 ps
+     - 183.3 ps
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.7 V at TT.
+Over the whole L, M8 (horizontal) and M9 (vertical) are covered with 1.5 um straps 1.0 um apart, VDD and VSS alternating every 2.5 um.
+M7 straps drop from that mesh onto the partitions' M6 supply pins, the macros' M4 rails and the top's M1 and M2 rails.
+
+The grid expects bumps on a 50 um pitch in both directions, centred at (25 + 50 i, 25 + 50 j) um from the die's origin, with 16 um pads.
+A bump carries VDD where i + j is even and VSS where it is odd, so the two nets alternate along every row and column.
+Under each pad lie three whole M9 straps of the bump's net, and the pad must connect to those straps only.
+The IR analysis feeds each bump at five points 3 um apart along each of its three straps.
+A package with smaller pads, or with fewer vias from a pad to its straps, gives a higher drop than the analysis.
+A site with no whole M9 strap of its net under the pad inside the die carries no bump, which leaves the cut-out quarter free.
+
+The power-grid stage writes the feed points of every bump to ``build/top/power_sources.toml``, and the sign-off configuration of the top lists the same points as its power sources.
+The power-grid stage placed 72 bumps with 540 feed points on each net (``make floorplan-top``, c2e03cb).
+The supply pins in the pin table are the ends of the M8 straps and of a few rails at the die edge, and the block is fed through the bumps only.
+
+.. list-table:: Power and static drop at full load (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - block power, ``test=workload``, TT
+     - 555.2 mW, of which 524.5 mW in the macros
+     - top-signoff-5 (c2e03cb)
+   * - drop inside a partition
+     - 0.581% VDD, 0.493% VSS
+     - phase-signoff-6
+   * - drop from the bumps to the partition pins and top cells
+     - 1.463% VDD, 1.480% VSS
+     - top-signoff-5 (c2e03cb)
+   * - drop at 1.25 times full load
+     - 2.555% VDD, 2.467% VSS
+     - ``make check-ir-drop``, own-checks-5 (c2e03cb)
+
+The specification limits the static drop at 1.25 times full load to 3% per rail, from the bumps to the cells.
+The analysis holds every feed point at the ideal rail, so all drop ahead of the bumps (package, bumps and their vias to M9) is the chip's.
+The block leaves 0.445% (3.1 mV) on VDD and 0.533% (3.7 mV) on VSS of that limit for the chip's share at 1.25 times full load (own-checks-5, c2e03cb).
+These figures are estimates, since the macro's Liberty view is typical only and the analysis gives every macro one power figure, so the 0.1 mW of a disabled macro is not modelled.
 
 Test
 ----
 
-``test_mode`` bypasses both reset synchronizers and ``scan_en`` shifts eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Every register but the synchronizer stages is on a chain, and the chains invert, because the scan flop has only an inverting output.
-Memory BIST of all 76 macros is started and read through the register port (``CTRL.BIST_START``, ``STATUS``, ``BIST_FAIL0`` to ``BIST_FAIL2``).
-BIST overwrites the weights, so the next run must load them again.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable.
+Every register but the synchronizer stages is a scan flop (``SDFHx1``, with an inverting output only).
+Eight chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn, then through the top's own flops of chain ``k``, to ``scan_out[k]``.
+The top segment of chain 7 holds the register-port flops on ``csr_clk``, which hand over to core flops through a lockup latch on ``csr_clk``, and it ends on a core flop.
+
+.. list-table:: Chain lengths (``make check-scan-top``, own-checks-5, c2e03cb)
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0, 2, 4, 6
+     - 5,872
+     - not inverting
+   * - 1, 3, 5
+     - 5,873
+     - inverting
+   * - 7
+     - 5,877
+     - inverting
+
+A chain of odd length inverts.
+The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges later, for a chain of L flops.
+
+Shift procedure
+   1. With both clocks stopped, hold ``rst_n`` and ``csr_rst_n`` high and set ``test_mode`` and ``scan_en`` to 1.
+   2. Drive ``clk`` and ``csr_clk`` from one tester clock of at most 100 MHz, in phase.
+   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.8 us at 100 MHz for 5,877 flops, c2e03cb).
+   4. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
+
+The shift has been simulated on the final top netlist through all eight chains (8 of 8, own-checks-5, c2e03cb).
+No test patterns are delivered with the block, and no capture mode is timed.
+In particular, the reset pins' direct path in ``test_mode`` is timed in neither mode, so both resets must stay high during shift and capture.
+
+Memory BIST
+   One March C- engine in each partition and one in the top test all 76 macros in parallel at the core clock, with backgrounds of all zeros and all ones.
+   It takes at least 2,560 core cycles (10 operations on each of 256 words), and the bench saw ``BIST_DONE`` within 2,663 cycles of starting the register write that set ``BIST_START`` (``test=bist``, top-signoff-5).
+   BIST overwrites the weights and both buffers, so the next run must load its weights again.
+
+To run BIST through the register port:
+
+1. Read ``STATUS`` until ``BUSY`` and ``BIST_BUSY`` are both 0, since ``BIST_START`` is ignored while a run or BIST is busy.
+2. Write ``CTRL`` with ``BIST_START`` set and ``START`` clear (0x4). ``START`` wins when both are set.
+3. Read ``STATUS`` until ``BIST_DONE`` is 1.
+4. ``BIST_FAIL`` in ``STATUS`` is the OR of the fail map. Read ``BIST_FAIL0`` to ``BIST_FAIL2`` for the macros that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields used by BIST
+   * - 0x001
+     - ``CTRL``
+     - WO
+     - bit 2 ``BIST_START``
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - bit 2 ``BIST_BUSY``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``
+   * - 0x008
+     - ``BIST_FAIL0``
+     - RO
+     - fail flags of macros 0 to 31
+   * - 0x009
+     - ``BIST_FAIL1``
+     - RO
+     - fail flags of macros 32 to 63
+   * - 0x00A
+     - ``BIST_FAIL2``
+     - RO
+     - bits 11:0, fail flags of macros 64 to 75
+
+``BIST_START`` clears ``BIST_DONE`` and the fail map, and a core reset clears both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Macro
+   * - 0 to 11
+     - line buffer
+   * - 12 to 27
+     - output banks
+   * - 28 + 12 P + 3 l + m
+     - word ``m`` of lane ``l`` in partition P
+
+The full register map is in the interface document (Interface, Registers).
 
 Software
 --------
@@ -78,4 +321,41 @@ Software
 A run is one stripe of up to 4,095 rows and 128 pixels.
 A frame wider than 128 pixels is sent as stripes that overlap by two pixels, and the host drops the outermost output beat of every row at each seam.
 Weights stay in the macros between runs, through a core reset too, until BIST runs, so a second stripe of the same layer can start without ``LOAD_WEIGHTS``.
-The bias and the requantization shift are in ordinary accumulator units; the block handles the factor of 4 of its integer Winograd transform itself.
+The bias and the requantization shift are in ordinary accumulator units, and the block handles the factor of 4 of its integer Winograd transform itself.
+
+Known limits
+------------
+
+A limit that a sign-off check reports has a row in the sign-off pending list (``signoff/pending``), named here by its key.
+The first three rows are those of the whole sign-off run on the layout of c2e03cb (top-signoff-5, c2e03cb), and a row that the final run closes is dropped at hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Limit
+     - Effect for the chip
+     - Pending row
+   * - Sign-off's equivalence and RTL checks cannot name the 32 partition ``scan_in`` pins that the scan stitch of that layout feeds from top flops.
+     - None in function. The project's own proof holds the final top netlist equal to the RTL with ``scan_en`` at 0, and the shift passes through all eight chains.
+     - ``gromwell_deconv:equiv:macros``, ``gromwell_deconv:rtl:macros``
+   * - Sign-off's RTL check leaves one register (``u_input_path.u_line_buffer.row_open``) undecided.
+     - None. The own proof covers every register with ``scan_en`` at 0.
+     - ``gromwell_deconv:rtl:registers``
+   * - Sign-off's mutation check catches 24 of 30 mutants against 26, because its prover cannot model the RTL's arrays.
+     - None in function. The design review gives the reason for each survivor (Design review, Mutation survivors).
+     - ``gromwell_deconv:mutants:all``
+   * - Power and IR drop rest on the macro's typical-only Liberty view, and a disabled macro is counted at the same power as an enabled one.
+     - The drop figures and the share left to the chip are estimates.
+     - none, since no check reports it
+   * - No capture mode is timed, and the reset pins act directly in ``test_mode``.
+     - Scan capture at speed is not covered by the block's timing, and the resets must stay high in test.
+     - none, since no check reports it
+   * - BIST runs March C- only.
+     - A macro fault that March C- cannot detect is not reported.
+     - none, since no check reports it
+
+Hand-off views
+--------------
+
+The views delivered with the block are listed here once the final layout is signed off.
