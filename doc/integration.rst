@@ -209,7 +209,7 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - top-signoff-5 (c2e03cb)
    * - drop inside a partition
      - 0.581% VDD, 0.493% VSS
-     - phase-signoff-6
+     - phase-signoff-6 (c2e03cb)
    * - drop from the bumps to the partition pins and top cells
      - 1.463% VDD, 1.480% VSS
      - top-signoff-5 (c2e03cb)
