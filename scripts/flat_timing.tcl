@@ -57,6 +57,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The top's constraints end the setup exception into the partitions' scan_in pins there,
+# where the partitions are cells. Flat, those pins are hierarchical and end nothing, so
+# the same exception passes through them.
+set scan_entries [get_pins -quiet -hierarchical -filter "direction == input" */scan_in*]
+if {[llength $scan_entries]} {
+    set_false_path -setup -through $scan_entries
+    puts "setup false through [llength $scan_entries] scan_in pins of the blocks, as at the top"
+}
+
 foreach command {set_input_delay set_output_delay} {
     rename $command {}
     rename sdc_$command $command
