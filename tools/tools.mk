@@ -23,7 +23,7 @@ LAYOUT_VIEWER_RUN = $(LAYOUT_VIEWER) -zz
 
 # simulation
 SIM ?= poppy
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS)
 
 # equivalence
 EQUIV ?= eqcheck
