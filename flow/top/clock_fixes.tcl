@@ -444,4 +444,56 @@ proc balance_top_sinks {partition window cell step sizes late} {
     }
     puts "clock fixes: $groups clock buffers and $pins sinks delayed by $added buffers; of the late sinks' drivers $bypassed taken out and $sized sized up"
 }
+# Useful skew: a register or clock gate whose setup stays under the goal after repair, whose
+# clock comes early enough in the window and whose fan-out and hold have room, gets a
+# buffer ahead of its clock pin; a gate delays every register behind it. The BIST done
+# flags reached the BIST arming register through a chain of wire buffers that repair no
+# longer shortened, with the capture clock 60 ps ahead of the launch, and the input
+# queue's entry gates take in_valid one clock level ahead of their registers.
+proc skew_room {sinks goal ceiling step} {
+    foreach name $sinks {
+        set times [clock_window [get_pins $name/CLK]]
+        if {![llength $times] || [lindex $times 1] + $step > $ceiling} { return 0 }
+        set hold [get_property [get_pins $name/D] slack_min]
+        set onward [get_property [get_pins $name/QN] slack_max]
+        if {$hold eq "INF" || $hold < $step + 10 || ($onward ne "INF" && $onward < $goal + $step)} { return 0 }
+    }
+    return 1
+}
+proc delay_critical_captures {goal ceiling cell step} {
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $goal -unique_paths_to_endpoint] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        set port [lindex [split [get_full_name $pin] /] end]
+        if {[string match SDF* $master] && $port eq "D"} {
+            set sinks [list $name]
+        } elseif {[string match ICG* $master] && $port eq "ENA"} {
+            set sinks {}
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal]} continue
+                if {![string match SDF* [[$load getMaster] getName]]} {
+                    set sinks {}
+                    break
+                }
+                lappend sinks [$load getName]
+            }
+            if {![llength $sinks]} continue
+            if {[get_property [get_pins $name/ENA] slack_min] < $step + 10} continue
+        } else {
+            continue
+        }
+        if {![skew_room $sinks $goal $ceiling $step]} continue
+        insert_clock_buffer [$inst findITerm CLK] $cell "clkskew_[incr ::clock_delay_count]"
+        puts [format "clock fixes: %s/%s at %.1f ps setup gets a buffer ahead of its clock (%d registers)" \
+            $name $port [get_property $path slack] [llength $sinks]]
+        incr delayed
+    }
+    puts "clock fixes: $delayed registers and gates under $goal ps of setup delayed"
+}
 set ::clock_delay_count 0

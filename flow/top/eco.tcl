@@ -6,6 +6,9 @@ source [file dirname [info script]]/clock_fixes.tcl
 # settings
 set setup_margin 10
 set hold_margin 3
+# Sign-off read setup about 4 ps below the flow's final figure (-2.4 ps where the flow read
+# +1.8 ps), so registers still under this after the repairs get useful skew.
+set setup_goal 10
 
 # The routed database with its extracted parasitics, at both corners.
 load_stage $::env(RESULTS)/7_route.odb 1
@@ -25,8 +28,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # round 1, a buffer ahead of a gate with room on its enable and late registers is taken
 # out. In every round the top's registers and memories are then brought into the window
 # that keeps the skew across the hierarchy (clock_fixes.tcl): early ones are delayed in
-# each, late ones sped up in rounds 2 and 3, once the gates have been mended.
-set rounds 4
+# each, late ones sped up from round 2 to the one before the last, once the gates have
+# been mended. In the last two rounds, registers still short of the setup goal get useful
+# skew.
+set rounds 5
 # Skew across the hierarchy, against the specification's 120 ps with 5 ps kept on each
 # side: flat timing of the partition's layout in the top puts its registers and memories
 # 232.1 to 291.0 ps after its clock pin at the slow corner with its derates. Those
@@ -39,7 +44,7 @@ set inside_early 232.1
 set inside_late 291.0
 set skew_limit 120
 set skew_margin 5
-set window_below 6
+set window_below 9
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 proc eco_round {round} {
     global setup_margin hold_margin clock_sizes partition inside_early inside_late skew_limit skew_margin window_below
@@ -55,6 +60,9 @@ proc eco_round {round} {
     # delays sinks that came out early.
     set window [flat_window $partition $inside_early $inside_late $skew_limit $skew_margin $window_below]
     balance_top_sinks $partition $window BUFx4_ASAP7_75t_L 25 $clock_sizes [expr {$round >= 2 && $round < $::rounds}]
+    if {$round >= $::rounds - 1} {
+        delay_critical_captures $::setup_goal [lindex $window 1] BUFx4_ASAP7_75t_L 25
+    }
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
     detailed_placement
