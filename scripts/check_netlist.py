@@ -108,24 +108,6 @@ def instance_span(text, name):
     return match.start(), end + 2
 
 
-def reconnect(text, name, pin, connection):
-    start, end = instance_span(text, name)
-    block = text[start:end]
-    found = pin_connection(block, pin)
-    if found is None:
-        raise ValueError(f"instance {name} has no pin {pin}")
-    first, last, _ = found
-    return text[:start] + block[:first] + connection + block[last:] + text[end:]
-
-
-def connection(text, name, pin):
-    start, end = instance_span(text, name)
-    found = pin_connection(text[start:end], pin)
-    if found is None:
-        raise ValueError(f"instance {name} has no pin {pin}")
-    return found[2]
-
-
 def pins(block_text):
     head = re.match(r"\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\(", block_text)
     body = block_text[head.end():]
@@ -180,11 +162,6 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("--remove-output", action="append", default=[], metavar="PORT",
                         help="an output that the layout added or rewired")
-    parser.add_argument("--chain", nargs="+", default=[], metavar="INSTANCE",
-                        help="instances whose scan pins go back to the RTL's order: the top's scan input, "
-                             "then each one's scan output into the next")
-    parser.add_argument("--chain-pins", nargs=2, default=["scan_in", "scan_out"], metavar=("IN", "OUT"))
-    parser.add_argument("--chain-port", default="scan_in")
     parser.add_argument("--fold-copies", metavar="SUFFIX",
                         help="cells named NAME<SUFFIX>N, copies of NAME, go back into NAME")
     parser.add_argument("--fold-output", default="GCLK", metavar="PIN",
@@ -193,14 +170,6 @@ def main():
 
     with open(arguments.netlist) as handle:
         text = handle.read()
-
-    # Undo the stitch at the pins of boxes, which equivalence compares. In the functional mode
-    # the scan inputs feed nothing but the scan flops' SI pins, so the function is unchanged.
-    chain_in, chain_out = arguments.chain_pins
-    source = arguments.chain_port
-    for name in arguments.chain:
-        text = reconnect(text, name, chain_in, source)
-        source = connection(text, name, chain_out)
 
     if arguments.fold_copies:
         text = fold_copies(text, arguments.fold_copies, arguments.fold_output)

@@ -46,20 +46,19 @@ endef
 equiv-phase: $(PHASE_FINAL_NETLIST)
 	$(call equiv_check,$(PHASE),$(PHASE_RTL),$(PHASE_FINAL_NETLIST),$(CHECKS_DIR)/equiv_phase,clk,,$(PHASE_SYNTH_DIR)/stages)
 
-# The partitions stay boxes, compared at their pins, so their scan inputs go back to the
-# RTL's order: scan_in into P0 and each partition's scan_out into the next. The ECO's
-# copies of clock gates (NAME_cloneN, same cell and nets but the gated clock) go back into
-# their gates: with them the checker finds no relation between the registers behind them
-# and the RTL's, and ends with no answer.
+# The partitions stay boxes, compared at their pins, with their scan inputs driven as the
+# RTL drives them. The ECO's copies of clock gates (NAME_cloneN, same cell and nets but the
+# gated clock) go back into their gates: with them the checker finds no relation between
+# the registers behind them and the RTL's, and ends with no answer.
 equiv-top: $(TOP_FINAL_NETLIST)
-	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_FINAL_NETLIST),$(CHECKS_DIR)/equiv_top,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3 --fold-copies _clone)
+	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_FINAL_NETLIST),$(CHECKS_DIR)/equiv_top,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--fold-copies _clone)
 
 # The top's routed netlist ahead of the ECO, in CI beside the final one.
 TOP_ROUTED_NETLIST = $(TOP_DIR)/7_route.v
 $(TOP_ROUTED_NETLIST): $(TOP_DIR)/7_route.odb ;
 
 equiv-top-routed: $(TOP_ROUTED_NETLIST)
-	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_ROUTED_NETLIST),$(CHECKS_DIR)/equiv_top_routed,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages,--chain u_phase0 u_phase1 u_phase2 u_phase3)
+	$(call equiv_check,$(TOP),$(TOP_RTL),$(TOP_ROUTED_NETLIST),$(CHECKS_DIR)/equiv_top_routed,clk csr_clk,$(PHASE),$(TOP_SYNTH_DIR)/stages)
 
 # scan shift: $(call scan_run,TOP,NETLISTS,CHAINS,BLOCK_CHAINS,CLOCKS,HOLDS,DIR)
 define scan_run
