@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/load.tcl
 
-set views $::env(RESULTS)/abstract
+# the partition's abstract, or another folder for the views of either level
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$::env(RESULTS)/abstract"}]
 file mkdir $views
 read_db $::env(RESULTS)/$::env(SOURCE).odb
 
