@@ -157,6 +157,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
 include scripts/docs.mk
+include scripts/views.mk
 include ci.mk
 
 # checks for CI; other fragments add their own to TEST_TARGETS
