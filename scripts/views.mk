@@ -1,6 +1,6 @@
 # hand-off views of both levels, included by the Makefile
 
-.PHONY: views views-phase views-top
+.PHONY: views views-phase views-top check-views
 
 VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
@@ -80,3 +80,37 @@ $(TOP_VIEWS)/$(TOP)_%.spef: $(TOP_FINAL_DIR)/$(TOP).spef
 $(TOP_FINAL_DIR)/$(TOP).spef $(PHASE_FINAL_DIR)/$(PHASE).spef: %.spef: %.def ;
 
 CLEAN_DIRS += $(VIEWS_DIR)
+
+# The Liberty of each corner in VIEW_CHECK_CORNERS is checked against the routed design's
+# own timing at that corner; the pins of the LEF against the final DEF.
+VIEW_CHECK_CORNERS ?= SS
+view_libs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(1)/$(2)_$(corner).lib)
+view_part = $(firstword $(subst _, ,$(1)))
+view_corner = $(VIEW_CORNER_$(lastword $(subst _, ,$(1))))
+
+$(VIEWS_WORK)/phase/reference_%.txt: $(call view_libs,phase,$(PHASE)) flow/common/view_timing.tcl
+	$(call phase_stage,flow/common/view_timing.tcl,views_reference_$*,$(call view_corner,$*),\
+		PART=$(call view_part,$*) SOURCE=7_route VIEWS=$(@D) TARGET=$@)
+
+$(VIEWS_WORK)/top/reference_%.txt: $(call view_libs,top,$(TOP)) flow/common/view_timing.tcl
+	$(call top_stage,flow/common/view_timing.tcl,views_reference_$*,$(call view_corner,$*),\
+		PART=$(call view_part,$*) SOURCE=8_eco VIEWS=$(@D) TARGET=$@)
+
+VIEW_REFERENCES = $(foreach level,phase top,$(foreach corner,$(VIEW_CHECK_CORNERS),\
+	$(VIEWS_WORK)/$(level)/reference_checks_$(corner).txt $(VIEWS_WORK)/$(level)/reference_delays_$(corner).txt))
+
+# $(call check_view_level,LEVEL,DESIGN,FINAL_DIR): shell commands that set status on a miss
+check_view_level = \
+	echo "$(2) pins"; \
+	$(PYTHON) scripts/check_views.py pins --lef $(VIEWS_DIR)/$(1)/$(2).lef --def $(3)/$(2).def \
+		--report $(VIEWS_WORK)/$(1)/pins.rpt || status=1; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+		echo "$(2) timing at $$corner"; \
+		$(PYTHON) scripts/check_views.py timing --lib $(VIEWS_DIR)/$(1)/$(2)_$$corner.lib \
+			--reference $(VIEWS_WORK)/$(1)/reference_checks_$$corner.txt $(VIEWS_WORK)/$(1)/reference_delays_$$corner.txt \
+			--report $(VIEWS_WORK)/$(1)/timing_$$corner.rpt || status=1; \
+	done;
+
+check-views: views $(VIEW_REFERENCES)
+	@status=0; $(call check_view_level,phase,$(PHASE),$(PHASE_FINAL_DIR)) \
+		$(call check_view_level,top,$(TOP),$(TOP_FINAL_DIR)) exit $$status
