@@ -94,44 +94,83 @@ Mutation survivors
 ------------------
 
 The sign-off mutation check draws 30 mutants from all of the logic and 20 from the control logic at each level.
+It runs the twelve bench runs on each mutant from an all-ones power-up (``+verilator+rand+reset+1`` in every mutant's command line), and a mutant survives when every run passes.
 Mutants that hid a BIST failure or sampled the run height outside ``START`` were caught once ``test=bist_fault`` and the mid-run ``HEIGHT`` write of ``test=odd`` were added.
-The survivors below change no port of the block with fault-free macros, except where the row says otherwise.
-The sign-off command's own prover tries none of them, because it cannot model the arrays that the RTL writes at run-time addresses.
+
+The partition catches 30 of 30 and 18 of 20 (phase-signoff-6).
+The top catches 24 of 30 and 18 of 20 (top-signoff-5), two short of the specification's 85% for all of the logic.
+The function checks run alone on the frozen RTL (top-mutants-1) drew the same 50 mutants and gave each the same verdict.
+A copy of the project with one more test in the testbench drew them again, so a change of the bench does not move the draw.
+
+The check's prover tries none of the top's survivors.
+It maps every array to flip-flops before the proof, and refuses the arrays whose words load on clocks of their own behind clock gates (the register file's ``bias``, ``scale`` and ``shift`` and the line buffer's ``entry_data``).
+These stay ``$mem_v2`` cells, which the prover cannot read, so no survivor is proved equivalent or searched for a difference that no output uses.
+The check reports it in these lines (top-mutants-1, as in top-signoff-5):
+
+.. code-block:: text
+
+   mutants/proofs/proof.log        Not mapping memory \u_reg_file.bias in module \proof (write clock 2 is incompatible with other clocks).
+   mutants/proofs/proof_model.log  Cannot find the model for subcircuit $mem_v2.
+   note                            survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model; see .../mutants/proofs/proof_model.log
+   note                            survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
+
+Each top survivor was read in the RTL, then applied by hand to a copy of the RTL outside the project and run through the twelve bench runs from the all-ones start, with every output compared to the RTL's in every cycle (top-survivors-1).
+The column Port says whether any port can show the mutant from the bench's start, a reset followed by stimulus through the ports.
+The mutant text is the sign-off's own, from ``mutants/mutants.csv``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 8 32 7 53
 
    * - Level, number
      - Mutant
-     - Why no port shows it
-   * - partition 100, 105
-     - a lane's clock-gate enable held at 1
-     - The lane is clocked in every cycle; every register that a port depends on loads only under its own enable or restarts on the first channel of a pass, so only power changes.
+     - Port
+     - Why it survives
+   * - partition 100
+     - ``rtl/deconv_phase.sv:230: 'lane_busy[l] | (pass_end[s] & pass_mask[s][l])' stuck at 1, in the logic of lane_busy``
+     - no
+     - The lane is clocked in every cycle. Every register that a port depends on loads only under its own enable or restarts on the first channel of a pass, so only power changes.
+   * - partition 105
+     - ``rtl/deconv_phase.sv:231: u_bist.active stuck at 1 in 'lane_enable[l] = ~reset_n', in the logic of lane_enable``
+     - no
+     - As partition 100.
    * - top 1
-     - an output-bank read issued in every cycle of the other band set
-     - A scatter write to the same bank keeps the address and the write enable, and the extra read data lands in a register that no beat selects.
+     - ``rtl/out_stream.sv:155: 'issue && (bank / 8 == 32'(band_set))' stuck at 1, in the logic of u_out_stream.bank_read``
+     - no
+     - The mutated netlist applies it to bank 0, which is then read whenever the next pixel pair to issue is even, in either band set and with or without an issue. A scatter write to the bank keeps its address and write enable. The extra read data lands in ``bank_read_data``, which a beat takes three cycles after its own read was issued, so every beat still carries its own read. The prover did not search it as a read that no output uses.
    * - top 12
-     - reset value of one partition's registered BIST done flag inverted
-     - The flag is read only while BIST runs, which starts long after the reset value has been replaced.
+     - ``rtl/gromwell_deconv.sv:183: bit 3 of a constant inverted in 'if (!core_rst_n) begin', in the logic of bist_done (Yosys's $mux, pin A, bit 3 of 5)``
+     - no
+     - P2's registered BIST done flag reads 1 during the core reset. The register file uses the flags only while ``bist_busy`` is set, which the same reset clears. The flags are reloaded from the engines on the first clock edge after the release and ``bist_busy`` can rise on the second at the earliest, so the reset value reaches no register. ``STATUS`` shows ``bist_busy`` and ``bist_finished``, not the flags.
    * - top 16
-     - a lane clock gate's test enable inverted
-     - The gate is held open in the functional mode, as for partition 100.
+     - ``rtl/clock_gate.sv:8: u_input_path.u_line_buffer.u_entry_gate0.test_enable inverted at pin SE of u_phase1.g_lane[2].u_lane_gate.u_cell``
+     - no
+     - The first name is another pin of the ``scan_en`` net. The mutated netlist inverts only the test enable of P1's lane 2 gate (``assign _09412_ = scan_en ^ _09561_[16];`` on its ``SE`` pin), which is then open whenever ``scan_en`` is low. As for partition 100, only power changes. The prover did not search it as a difference at a gate's test pin.
    * - top 20
-     - bit 29 of one staging word stuck at 1 on its write
-     - The sign-off netlist does not carry it: the mutated net drives nothing. Applied to the RTL by hand, ``test=workload`` and ``test=half`` catch it (``make check-mutant-stand-in``).
+     - ``u_input_path.u_input_transform.g_row[2].g_word[2].fill[29] stuck at 1 in 'memwr_v2', in the logic of u_input_path.u_input_transform.staging (Yosys's $memwr_v2, pin DATA, bit 413 of 1024)``
+     - yes
+     - The mutated netlist does not carry it. Its net ``_09417_`` is driven by ``assign _09417_ = _01212_[29] | _09561_[20];`` and read nowhere, and the staging write still takes ``_01212_``. Applied to the RTL by hand, ``test=workload`` and ``test=half`` catch it (``make check-mutant-stand-in``).
    * - top 23
-     - one write address bit of P1's lane-mask array inverted, so one row keeps its power-up value
-     - The sign-off bench powers up to all ones, which unmasks only lanes at or above K, and the output stream forces those channels to zero. From a random power-up ``test=workload`` catches it.
+     - ``bit 3 of a constant inverted in 'memwr_v2', in the logic of u_phase1.pass_mask (Yosys's $memwr_v2, pin ADDR, bit 3 of 4)``
+     - not from all ones
+     - The write to row 3 of P1's ten-row lane-mask pipeline goes to row 11, which does not exist (``\u_phase1.pass_mask [{ _09420_, 3'h3 }] <= _04081_;``). Row 3 keeps its power-up value and rows 4 to 9 copy it. From all ones the rows also unmask the lanes of channels at or above K, and the output stream forces those channels to zero. The bench cannot set the array, so this is a limit of the bench's start and not of the tool. From a start of zeros, or a random one, eleven of the twelve runs fail (all but ``test=bist_fault``).
    * - top 24
-     - the registered last-band flag of the output stream inverted while no beat issues
-     - The flag is read only in the cycle right after an issue, when it has just been loaded.
+     - ``rtl/out_stream.sv:186: u_out_stream.issued_band_last inverted in 'if (issue) begin', in the logic of u_out_stream.issued_band_last``
+     - no
+     - The flag toggles in every cycle without an issue. It is read only in the cycle after an issue (``read_band_last`` loads under ``issued_valid``), when it has just been loaded from ``beat_band_last``.
    * - top 91
-     - reset value of the line buffer's write row inverted in one bit
-     - ``CTRL.START`` clears the row before any pixel is written.
+     - ``rtl/line_buffer.sv:176: bit 11 of a constant inverted in 'if (!rst_n) begin', in the logic of u_input_path.u_line_buffer.write_row (Yosys's $mux, pin A, bit 11 of 12)``
+     - no
+     - The input queue accepts no beat before a run begins, and the run's start clears the row before any pixel is written.
    * - top 93
-     - the scatter's bank address loaded when no result is valid
-     - Column and group change only with a valid result, and results are at least four cycles apart, so the address loaded one cycle early is the same.
+     - ``rtl/pixel_scatter.sv:102: u_pixel_scatter.result_valid inverted as the condition of 'bank_write_addr <= {column, group};', in the logic of u_pixel_scatter.bank_write_addr``
+     - no
+     - Column and group change only with a valid result, and results are at least four cycles apart because a pass takes at least four slots, so the address loaded one cycle early is the same.
+
+In top-survivors-1 every output of every run matched the RTL's in every cycle for survivors 1, 12, 16, 23, 24, 91 and 93, and only survivor 20 failed runs (``test=workload`` and ``test=half``).
+No bench run can raise the top's count.
+Survivors 1, 12, 16 and 24 change no port, which is what the prover is there to show, and survivor 20 is missing from the mutated netlist, so these five are the tool's.
+Survivor 23 is the bench's, since no port shows it from the all-ones start that the check gives every mutant.
 
 Weaknesses found by the layout runs
 -----------------------------------
