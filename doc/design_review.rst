@@ -170,7 +170,7 @@ The mutant text is the sign-off's own, from ``mutants/mutants.csv``.
 In top-survivors-1 every output of every run matched the RTL's in every cycle for survivors 1, 12, 16, 23, 24, 91 and 93, and only survivor 20 failed runs (``test=workload`` and ``test=half``).
 No bench run can raise the top's count.
 Survivors 1, 12, 16 and 24 change no port, which is what the prover is there to show, and survivor 20 is missing from the mutated netlist, so these five are the tool's.
-Survivor 23 is the bench's, since no port shows it from the all-ones start that the check gives every mutant.
+Survivor 23 shows at no port from the all-ones start that the check gives every mutant, and 11 of the 12 bench runs show it from zeros or a random start, so it also rests on the tool's choice of start.
 
 Weaknesses found by the layout runs
 -----------------------------------
