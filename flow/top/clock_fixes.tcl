@@ -460,7 +460,7 @@ proc skew_room {sinks goal ceiling step} {
     }
     return 1
 }
-proc delay_critical_captures {goal ceiling cell step} {
+proc delay_critical_captures {goal ceiling delays} {
     set block [ord::get_db_block]
     set delayed 0
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $goal -unique_paths_to_endpoint] {
@@ -484,15 +484,20 @@ proc delay_critical_captures {goal ceiling cell step} {
                 lappend sinks [$load getName]
             }
             if {![llength $sinks]} continue
-            if {[get_property [get_pins $name/ENA] slack_min] < $step + 10} continue
+            if {[get_property [get_pins $name/ENA] slack_min] < [lindex $delays 1] + 10} continue
         } else {
             continue
         }
-        if {![skew_room $sinks $goal $ceiling $step]} continue
-        insert_clock_buffer [$inst findITerm CLK] $cell "clkskew_[incr ::clock_delay_count]"
-        puts [format "clock fixes: %s/%s at %.1f ps setup gets a buffer ahead of its clock (%d registers)" \
-            $name $port [get_property $path slack] [llength $sinks]]
-        incr delayed
+        # the larger delay first, and a smaller one where that leaves the window
+        foreach {cell step} $delays {
+            if {[skew_room $sinks $goal $ceiling $step]} {
+                insert_clock_buffer [$inst findITerm CLK] $cell "clkskew_[incr ::clock_delay_count]"
+                puts [format "clock fixes: %s/%s at %.1f ps setup gets a %s ahead of its clock (%d registers)" \
+                    $name $port [get_property $path slack] $cell [llength $sinks]]
+                incr delayed
+                break
+            }
+        }
     }
     puts "clock fixes: $delayed registers and gates under $goal ps of setup delayed"
 }

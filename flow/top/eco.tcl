@@ -61,7 +61,7 @@ proc eco_round {round} {
     set window [flat_window $partition $inside_early $inside_late $skew_limit $skew_margin $window_below]
     balance_top_sinks $partition $window BUFx4_ASAP7_75t_L 25 $clock_sizes [expr {$round >= 2 && $round < $::rounds}]
     if {$round >= $::rounds - 1} {
-        delay_critical_captures $::setup_goal [lindex $window 1] BUFx4_ASAP7_75t_L 25
+        delay_critical_captures $::setup_goal [lindex $window 1] {BUFx4_ASAP7_75t_L 25 BUFx2_ASAP7_75t_L 18}
     }
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
