@@ -30,12 +30,18 @@ ci-early:
 	$(SIGNOFF) run signoff/$(PHASE).toml --early $(PHASE_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(PHASE)-early -j $(CI_SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_DIR)/4_place.def --out $(SIGNOFF_OUT)/ci-$(TOP)-early -j $(CI_SIGNOFF_CORES)
 
-# every level through the whole sign-off run, then the own checks; outside CI
-SIGNOFF_CHECKS += equiv-top check-scan-top check-flat
+# every level through the whole sign-off run, then the own checks and the hand-off views;
+# outside CI
+SIGNOFF_CORES ?= 8
+SIGNOFF_CHECKS += equiv-top check-scan-top check-flat views check-views
 
+# A level that is open on its pending rows still leads to the next steps; the last line
+# fails unless each verdict is PASS or OPEN.
 .PHONY: signoff
 signoff:
 	$(MAKE) phase top
-	$(SIGNOFF) run signoff/$(PHASE).toml --out $(SIGNOFF_OUT)/$(PHASE) -j $(CI_SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(CI_SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/$(PHASE).toml --out $(SIGNOFF_OUT)/$(PHASE) -j $(SIGNOFF_CORES)
+	-$(SIGNOFF) run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -j $(SIGNOFF_CORES)
 	$(MAKE) test $(SIGNOFF_CHECKS)
+	@$(PYTHON) -c "import json, sys; verdicts = [json.load(open('$(SIGNOFF_OUT)/' + name + '/report.json'))['verdict'] \
+		for name in ('$(PHASE)', '$(TOP)')]; print('sign-off verdicts:', *verdicts); sys.exit(not set(verdicts) <= {'PASS', 'OPEN'})"

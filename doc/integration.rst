@@ -358,4 +358,41 @@ The first three rows are those of the whole sign-off run on the layout of c2e03c
 Hand-off views
 --------------
 
-The views delivered with the block are listed here once the final layout is signed off.
+``make views`` writes each level's views into ``build/views/phase`` and ``build/views/top``, from the partition's routed database and the top's database after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+   * - layout
+     - ``DESIGN.gds``
+     - the flow's GDS merge, the top's with the four partitions merged in
+   * - abstract
+     - ``DESIGN.lef``
+     - the router's abstract with pins and obstructions, cut back to the L outline on the top
+   * - timing
+     - ``DESIGN_SS.lib``, ``DESIGN_TT.lib``, ``DESIGN_FF.lib``
+     - the router's timing model, one session a corner, from the functional SDC without driving cells
+   * - netlist
+     - ``DESIGN.v``
+     - the final netlist of the layout
+   * - parasitics
+     - ``DESIGN_SS.spef``, ``DESIGN_TT.spef``, ``DESIGN_FF.spef``
+     - the flow's one extraction, the same file at every corner
+   * - constraints
+     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
+     - the constraints of both modes, as written
+
+The kit's extraction rules hold one model, so the three SPEF files are equal and the 5% net-delay derates of the constraints cover wire variation.
+The models are written in the functional mode, so ``scan_en`` and ``test_mode`` have no arcs.
+They leave out the clock uncertainty, which the parent applies. They carry the block's on-chip variation in their setup and hold values but not in their delays, which the parent derates as it derates any other cell.
+A model holds no max-delay bound, so the parent must bound ``rst_n`` and ``csr_rst_n`` at the block's pins as the block's SDC does.
+The LEF's SIZE is the bounding box. The kit's technology LEF has no OVERLAP layer, so the L is given by the obstructions alone.
+Both SDC files source the sign-off command's helper for the port budgets (``at_mean_arrival``).
+
+``make check-views`` holds the LEF's pins against the final DEF (name, direction, layer and every shape, none missing or extra) and looks for obstructions outside the die's outline.
+It compares each setup, hold, clock-to-output and input-to-output arc of the SS Liberty with a timing session on the routed database, its SPEF and the views' SDC at SS, within 2 ps plus the table's interpolation allowance.
+As the model is written, that session leaves out the clock uncertainty and the set_max_delay lines, sets zero port delays at the clock pins and times the delays without derates. Recovery and removal count as setup and hold.
+The check does not look at the GDS (sign-off's DRC and LVS judge the same files), the SPEF, transition tables, pin capacitances, or the clock pins' pulse-width, period and tree-path groups. It checks the TT and FF models only when ``VIEW_CHECK_CORNERS`` names them.

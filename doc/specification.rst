@@ -385,6 +385,8 @@ The top-level testbench plays a case into the ports, checks every output beat ag
      - two BIST runs on macro models with a faulty bit at address 255 (``+sram_fault=1``), which the first test finds in its r1 elements and the second only in its last read, and each must set every fail flag
    * - ``test=slow_core``
      - core clock at 10 ns, slower than the register port: back-to-back accesses and a sweep of core resets across a transfer, which needs the quiet wait of the register-port crossing
+   * - ``test=bist_map``
+     - ``+bist_rounds`` BIST rounds through the register port, each fail map read against ``+bist_expectN``; the gate-level BIST checks choose the faulty macros of each round, and it is not one of the sign-off bench's runs
 
 RTL freeze
 ----------

@@ -117,6 +117,6 @@ check-power: check-power-ratio check-ir-drop check-clock-gating check-vt-mix che
 
 check-power-phase: check-power-ratio-phase check-ir-drop-phase check-clock-gating-phase check-vt-mix-phase check-idle-macros
 
-SIGNOFF_CHECKS += power-runs-phase power-runs-top check-power power-tables
+SIGNOFF_CHECKS += power-runs-phase power-runs-top check-power power-tables ir-maps
 
 CLEAN_DIRS += $(POWER_DIR)
