@@ -88,3 +88,22 @@ ci-dry-run-8,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of f6bce01 with an em
 ci-dry-run-9,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of 7240f62 with an empty home: .ci/run exit 0 in 18 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase, equiv-top-routed and equiv-top (9 clock-gate copies folded back) EQUIVALENT; top flow checks 10 of 10
 build-s8,2026-12-23,both,build,10.0,,4.7,,0,,,make phase top from an empty build folder at commit 463be73 (4 minutes at eight threads): the same top 8_eco results as before (ECO +10.0 ps setup, +4.7 ps hold)
 top-signoff-5-stopped,2026-12-23,top,signoff,,,,,,,,whole run on the layout of 463be73 stopped after 20 minutes, once the skew fix of c2e03cb changed the layout; no result kept
+phase-62-floorplan,2026-12-23,phase,route,14.9,0.0,8.7,,0,66375,24870,partition on the 62% outline at b00f1eb: 7.5 um pin channel; floorplan 62.4% of 14280 um2 free (8911 um2 of cells counted as scan flops); die 130.84 x 190.08 um; routed with 0 violations in 53 s at eight threads; flow setup +14.9 ps and hold +8.7 ps
+phase-ir-1,2026-12-23,phase,signoff,16.6,,8.3,,,,24870,signoff --only slack electrical ir clocks on the partition of b00f1eb: all pass; ir 0.44% VDD and 0.59% VSS against 0.6% (worst at the mouths of the first and second pin channels at y 41.6 to 42.4 um)
+phase-signoff-7,2026-12-23,phase,signoff,16.6,,8.3,,0,66375,24870,whole partition run on the layout of b00f1eb: 28 passed and record failed (die and core area recorded as 25444 um2 from the old outline; renewed by --only placement --record); setup +16.6 ps and hold +8.3 ps; power 104.03 mW; ir 0.586%; drc 0; lvs pass
+top-seventh-pass-a,2026-12-23,top,eco,-1.7,-2.1,6.9,,0,87612,245338,top on the new partition and the new stitch at 3e266d5 (whole flow in 4 minutes): route -33.5 ps; ECO -1.7 ps setup and +6.9 ps hold; flat skew 131.8 ps with the old window (latest top sink the output banks' read registers at 566.5 ps); flat setup -334.3 ps on the P1 to P2 scan hop (exception ends nothing flat)
+top-seventh-pass-b,2026-12-23,top,eco,2.7,,7.8,,0,,,window re-measured (232.1 to 291.0 ps inside the partition) and size-up passed up the tree past a driver at the largest size: flat skew 120.6 ps, earliest sink an output bank macro at 423.0 ps sped up with its leaf buffer in the last balancing round
+top-seventh-pass-c,2026-12-23,top,eco,1.8,,7.8,,0,,,every round delays early sinks, late fixes end a round before the last (b6a0d39): flat skew 110.0 ps; flow setup +1.8 ps
+top-slack-5,2026-12-23,top,signoff,-2.4,,,,,,,signoff --only slack electrical clocks on the layout of b6a0d39: setup -2.384 ps at SS func on bist_done[3] to u_reg_file.bist_armed[1] (1 of 33980 endpoints); electrical pass
+top-seventh-pass-d,2026-12-23,top,eco,2.4,,4.0,,0,,,useful skew with BUFx4 on 20 registers and clock gates under 10 ps and a window 9 ps below the partitions' earliest sink (cabf7e6): flat skew 109.9 ps, flat port setup +1.3 ps
+top-slack-6,2026-12-23,top,signoff,-1.9,,,,,,,signoff --only slack electrical clocks on the layout of cabf7e6: setup -1.873 ps on the same BIST arming path, whose capture clock had no room for a BUFx4 in the window
+top-seventh-pass-e,2026-12-23,top,eco,6.7,,4.0,,0,,,useful skew takes a BUFx2 where a BUFx4 leaves the window (69 registers in all): ECO +6.7 ps setup and +4.0 ps hold; flat skew 115.1 ps, flat setup +10.1 ps, flat port setup +4.7 ps, flat hold +4.0 ps at FF
+top-slack-7,2026-12-23,top,signoff,4.8,,2.1,,,,,signoff --only slack electrical clocks on the layout of the last ECO change: slack 39 of 39, electrical 13 of 13, clocks pass; setup +4.78 ps, hold +2.08 ps
+top-equiv-rtl-1,2026-12-23,top,signoff,,,,,,,,signoff --only equiv rtl on the restitched top: equiv 6 of 6 and rtl 6 of 6 pass; nothing fails under the pending rows equiv:macros, rtl:macros and rtl:registers, which were removed; rtl points list only the lockup latch
+equiv-top-7,2026-12-23,top,checks,,,,,,,,make equiv-top on the final netlist of the restitched top, partitions' scan inputs as the layout drives them: EQUIVALENT in 49 s at eight threads
+top-mutants-1,2026-12-23,top,function,,,,,,,,signoff --only lock design bench coverage mutants on the frozen RTL (-j 4): design bench coverage pass; mutants 24 of 30 and 18 of 20; the same 50 mutants and verdicts as top-signoff-5; a copy with one more test in the testbench drew the same 50
+top-survivors-1,2026-12-23,top,function,,,,,,,,survivors 1 12 16 20 23 24 91 93 applied by hand to copies of the RTL and run through the twelve bench runs from all ones: outputs equal to the RTL's in every cycle for all but 20 (test=workload and test=half fail); 23 from zeros or a random start fails 11 of 12 runs
+flat-ports-1,2026-12-23,top,checks,,,,,,,,make check-flat with port paths judged from the mean arrival at the top's own registers on the layout of c2e03cb (development): mean 431.7 ps against 439.0 ps at all registers; in_data[247] to the input queue +5.5 ps where the old reference read -16.2 ps; a tightened input budget fails
+power-tables-1,2026-12-23,both,checks,,,,,,,,make power-tables ir-maps check-power on the layout of c2e03cb (development figures; estimate): whole block 378.5/203.8/25.5 mW at full/half/idle; cells idle 7.0% and half 54.1% of full; drop at 1.25 x 2.555% VDD and 2.467% VSS
+bist-gate-1,2026-12-23,both,checks,,,,,,,,make check-bist-phase check-bist-top on the final netlists of c2e03cb (development): 76 of 76 macros pass; 7 of 7 fault rounds with every flag following its own macro; the bad expectation of check-bist-phase-wrong fails naming macro 40
+views-1,2026-12-23,both,checks,,,,,,,,make views check-views on the layout of c2e03cb (development): 404 and 620 pins agree with the DEF; 1596 and 2465 Liberty arcs within 0.59 ps and 1.35 ps of the routed timing at SS; a moved pin and the FF model against SS timing fail
