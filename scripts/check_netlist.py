@@ -108,6 +108,24 @@ def instance_span(text, name):
     return match.start(), end + 2
 
 
+def reconnect(text, name, pin, connection):
+    start, end = instance_span(text, name)
+    block = text[start:end]
+    found = pin_connection(block, pin)
+    if found is None:
+        raise ValueError(f"instance {name} has no pin {pin}")
+    first, last, _ = found
+    return text[:start] + block[:first] + connection + block[last:] + text[end:]
+
+
+def connection(text, name, pin):
+    start, end = instance_span(text, name)
+    found = pin_connection(text[start:end], pin)
+    if found is None:
+        raise ValueError(f"instance {name} has no pin {pin}")
+    return found[2]
+
+
 def pins(block_text):
     head = re.match(r"\s*[\w$]+\s+(\\\S+|[\w$]+)\s*\(", block_text)
     body = block_text[head.end():]
