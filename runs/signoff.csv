@@ -7,9 +7,9 @@ deconv_phase,bench_half_window_start_ns,35519.1
 deconv_phase,bench_idle_window_end_ns,4615.24
 deconv_phase,bench_idle_window_start_ns,2488.24
 deconv_phase,bench_pass_cycles_per_channel,1
-deconv_phase,cell_area_um2,9383.15
-deconv_phase,core_area_um2,25443.7
-deconv_phase,die_area_um2,25443.7
+deconv_phase,cell_area_um2,9361.5
+deconv_phase,core_area_um2,24870.4
+deconv_phase,die_area_um2,24870.4
 deconv_phase,excepted_endpoints,0
 deconv_phase,exceptions,4
 deconv_phase,hold_slack_ns,0.008092
@@ -27,16 +27,16 @@ gromwell_deconv,bench_half_window_start_ns,35519.1
 gromwell_deconv,bench_idle_window_end_ns,4615.24
 gromwell_deconv,bench_idle_window_start_ns,2488.24
 gromwell_deconv,bench_pass_cycles_per_channel,1
-gromwell_deconv,cell_area_um2,12621.1
-gromwell_deconv,core_area_um2,250276
-gromwell_deconv,die_area_um2,250431
-gromwell_deconv,excepted_endpoints,4788
+gromwell_deconv,cell_area_um2,13040.2
+gromwell_deconv,core_area_um2,245076
+gromwell_deconv,die_area_um2,245338
+gromwell_deconv,excepted_endpoints,4821
 gromwell_deconv,exceptions,16
-gromwell_deconv,hold_slack_ns,0.00847
+gromwell_deconv,hold_slack_ns,0.002075
 gromwell_deconv,max_delays_ns,6.709
 gromwell_deconv,period_ns,0.709
-gromwell_deconv,power_mw,555.227
-gromwell_deconv,setup_slack_ns,0.006397
-gromwell_deconv,synth_cells,41938
-gromwell_deconv,timed_endpoints,68869
-gromwell_deconv,wire_length_um,1.11527e+06
+gromwell_deconv,power_mw,556.152
+gromwell_deconv,setup_slack_ns,0.00478
+gromwell_deconv,synth_cells,42121
+gromwell_deconv,timed_endpoints,68591
+gromwell_deconv,wire_length_um,1.09538e+06
