@@ -12,7 +12,8 @@ proc pending {name} {
     set rows [split [read $file] \n]
     close $file
     foreach row $rows {
-        if {[lindex $row 0] eq "$::env(DESIGN)_flow_$name"} { return 1 }
+        # a reason may hold quotes, so the row is not read as a list
+        if {[lindex [split [string trim $row]] 0] eq "$::env(DESIGN)_flow_$name"} { return 1 }
     }
     return 0
 }
@@ -38,18 +39,29 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 set routed [expr {[string match *_route $::env(SOURCE)] || [string match *_eco $::env(SOURCE)]}]
 set tree [expr {$::env(SOURCE) ni {1_floorplan 2_scan 3_pdn 4_place}}]
-load_stage $::env(RESULTS)/$::env(SOURCE).odb $tree
+# A routed layout's parasitics are read ahead of the constraints, as sign-off reads them,
+# since the port budgets count from the register that the constraints find nearest the
+# mean clock arrival. Read the other way round, the top's input paths read 5 ps short.
+set extracted [expr {$routed && [file exists $::env(RESULTS)/$::env(SOURCE).spef]}]
+if {$extracted} {
+    read_db $::env(RESULTS)/$::env(SOURCE).odb
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS)/$::env(SOURCE).spef
+    }
+    set ::clock_tree_built $tree
+    read_sdc $::env(SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+} else {
+    load_stage $::env(RESULTS)/$::env(SOURCE).odb $tree
+}
 if {$tree} {
     set_propagated_clock [all_clocks]
 }
 result constraints_match [expr {![llength $unmatched]}] [join $unmatched "; "]
 
 # unconstrained endpoints, unclocked registers and loops
-if {$routed && [file exists $::env(RESULTS)/$::env(SOURCE).spef]} {
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS)/$::env(SOURCE).spef
-    }
-} else {
+if {!$extracted} {
     estimate_parasitics -placement
 }
 with_output_to_variable text {
