@@ -14,8 +14,11 @@ set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set kept {}
 set notes {}
+# A model carries no exception that ends on an inner pin, so the checks leave out a false
+# path to get_pins too (the setup false path into the partitions' scan_in pins).
 foreach line [split $text \n] {
-    if {[lindex [split [string trim $line]] 0] in $dropped} {
+    set command [lindex [split [string trim $line]] 0]
+    if {$command in $dropped || ($command eq "set_false_path" && [string match {*-to \[get_pins*} $line])} {
         lappend notes [list dropped $::env(PART) [string trim $line]]
     } else {
         lappend kept $line
