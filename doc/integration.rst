@@ -389,6 +389,7 @@ The kit's extraction rules hold one model, so the three SPEF files are equal and
 The models are written in the functional mode, so ``scan_en`` and ``test_mode`` have no arcs.
 They leave out the clock uncertainty, which the parent applies. They carry the block's on-chip variation in their setup and hold values but not in their delays, which the parent derates as it derates any other cell.
 A model holds no max-delay bound, so the parent must bound ``rst_n`` and ``csr_rst_n`` at the block's pins as the block's SDC does.
+The top's model keeps setup arcs on ``scan_in``, which the block's functional constraints do not time, since they end in a setup false path at the partitions' ``scan_in`` pins. The parent may give ``scan_in`` the same exception in its functional mode.
 The LEF's SIZE is the bounding box. The kit's technology LEF has no OVERLAP layer, so the L is given by the obstructions alone.
 Both SDC files source the sign-off command's helper for the port budgets (``at_mean_arrival``).
 
