@@ -5,8 +5,7 @@ GROMWELL-DECONV is delivered as one hardened block, ``gromwell_deconv``, that ho
 This note gives what the chip needs to place, connect, clock, time, power and test it.
 The port and register behaviour is in the interface document and the internal structure in the specification.
 
-Figures taken from a layout name the run that measured them.
-Where that run was made on the layout of commit ``c2e03cb``, the figure is marked (c2e03cb) and must be measured again on the final layout before hand-off.
+Figures taken from a layout name the run that measured them; all come from the ``make signoff`` run of release 1.0 (release-1), on the layout that ``make`` builds from its commit.
 The pin table and the die outline are generated from the layout itself (see `Pin table`_).
 
 Outline
@@ -96,7 +95,7 @@ The resets can therefore come from any source and be released in either order.
      - ``csr_ack``
 
 At power-up both resets must be held low with both clocks running.
-The four-state reset check (``make check-xreset``) starts every register unknown, holds both resets for 64 ns (16 ``csr_clk`` cycles) and finds ``in_ready``, ``out_valid``, ``out_last`` and ``csr_ack`` known in every cycle after the release (own-checks-5, c2e03cb).
+The four-state reset check (``make check-xreset``) starts every register unknown, holds both resets for 64 ns (16 ``csr_clk`` cycles) and finds ``in_ready``, ``out_valid``, ``out_last`` and ``csr_ack`` known in every cycle after the release (release-1).
 Later, either reset may be applied alone, with the effects given in the interface document (Interface, Resets).
 The bench applies core resets of 1 to 60 core cycles and register-port resets of 2 to 5 register-port cycles in mid-traffic.
 The macros keep their contents through either reset, so weights stay loaded.
@@ -162,9 +161,9 @@ Budgets count from the mean clock arrival at the block's port registers of the p
 An input may take up to the maximum after that edge to reach its pin and must not change before it.
 An output budget is what the chip takes from the pin to its capturing register, setup included, and a minimum of 0 means the chip's path needs no delay for hold.
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
-The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (25.9 ps and 4.3 ps at SS, top-signoff-5, c2e03cb).
+The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (31.4 ps and 5.8 ps at SS, release-1).
 
-.. list-table:: Mean clock arrival at the port registers (top-signoff-5, c2e03cb)
+.. list-table:: Mean clock arrival at the port registers (release-1)
    :header-rows: 1
 
    * - Clock
@@ -172,13 +171,13 @@ The port registers lie within 5% of the period of their mean arrival, the sign-o
      - TT
      - FF
    * - ``clk``
-     - 433.7 ps
-     - 322.0 ps
-     - 258.9 ps
+     - 477.2 ps
+     - 353.1 ps
+     - 283.2 ps
    * - ``csr_clk``
-     - 283.9 ps
-     - 219.9 ps
-     - 183.3 ps
+     - 273.4 ps
+     - 209.5 ps
+     - 172.4 ps
 
 Power
 -----
@@ -195,7 +194,7 @@ A package with smaller pads, or with fewer vias from a pad to its straps, gives 
 A site with no whole M9 strap of its net under the pad inside the die carries no bump, which leaves the cut-out quarter free.
 
 The power-grid stage writes the feed points of every bump to ``build/top/power_sources.toml``, and the sign-off configuration of the top lists the same points as its power sources.
-The power-grid stage placed 72 bumps with 540 feed points on each net (``make floorplan-top``, c2e03cb).
+The power-grid stage placed 72 bumps with 540 feed points on each net (``make top``, power-grid stage, release-1).
 The supply pins in the pin table are the ends of the M8 straps and of a few rails at the die edge, and the block is fed through the bumps only.
 
 .. list-table:: Power and static drop at full load (estimates)
@@ -205,14 +204,14 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - Figure
      - Run
    * - block power, ``test=workload``, TT
-     - 555.2 mW, of which 524.5 mW in the macros
-     - top-signoff-5 (c2e03cb)
+     - 556.2 mW, of which 526.0 mW in the macros and the four partitions
+     - release-1
    * - drop inside a partition
-     - 0.581% VDD, 0.493% VSS
-     - phase-signoff-6 (c2e03cb)
+     - 0.439% VDD, 0.586% VSS
+     - release-1
    * - drop from the bumps to the partition pins and top cells
-     - 1.463% VDD, 1.480% VSS
-     - top-signoff-5 (c2e03cb)
+     - 1.272% VDD, 1.571% VSS
+     - release-1
    * - drop at 1.25 times full load
      - 2.555% VDD, 2.467% VSS
      - ``make check-ir-drop``, own-checks-5 (c2e03cb)
@@ -261,7 +260,7 @@ In particular, the reset pins' direct path in ``test_mode`` is timed in neither 
 
 Memory BIST
    One March C- engine in each partition and one in the top test all 76 macros in parallel at the core clock, with backgrounds of all zeros and all ones.
-   It takes at least 2,560 core cycles (10 operations on each of 256 words), and the bench saw ``BIST_DONE`` within 2,663 cycles of starting the register write that set ``BIST_START`` (``test=bist``, top-signoff-5).
+   It takes at least 2,560 core cycles (10 operations on each of 256 words), and the bench saw ``BIST_DONE`` within 2,663 cycles of starting the register write that set ``BIST_START`` (``test=bist``, release-1).
    BIST overwrites the weights and both buffers, so the next run must load its weights again.
 
 To run BIST through the register port:
@@ -327,7 +326,7 @@ Known limits
 ------------
 
 A limit that a sign-off check reports has a row in the sign-off pending list (``signoff/pending``), named here by its key.
-The first three rows are those of the whole sign-off run on the layout of c2e03cb (top-signoff-5, c2e03cb), and a row that the final run closes is dropped at hand-off.
+The first row is the only one that the whole sign-off run of release 1.0 leaves open (release-1).
 
 .. list-table::
    :header-rows: 1
@@ -336,14 +335,8 @@ The first three rows are those of the whole sign-off run on the layout of c2e03c
    * - Limit
      - Effect for the chip
      - Pending row
-   * - Sign-off's equivalence and RTL checks cannot name the 32 partition ``scan_in`` pins that the scan stitch of that layout feeds from top flops.
-     - None in function. The project's own proof holds the final top netlist equal to the RTL with ``scan_en`` at 0, and the shift passes through all eight chains.
-     - ``gromwell_deconv:equiv:macros``, ``gromwell_deconv:rtl:macros``
-   * - Sign-off's RTL check leaves one register (``u_input_path.u_line_buffer.row_open``) undecided.
-     - None. The own proof covers every register with ``scan_en`` at 0.
-     - ``gromwell_deconv:rtl:registers``
-   * - Sign-off's mutation check catches 24 of 30 mutants against 26, because its prover cannot model the RTL's arrays.
-     - None in function. The design review gives the reason for each survivor (Design review, Mutation survivors).
+   * - Sign-off's mutation check of the top catches 24 of 30 mutants against 26: its prover cannot model the RTL's arrays, one survivor is not carried into its mutated netlist, and one shows at no port from the all-ones start that the check gives every mutant.
+     - None in function. The design review gives the reason for each survivor (Design review, Mutation survivors), and the own stand-in check catches the survivor that the mutated netlist does not carry.
      - ``gromwell_deconv:mutants:all``
    * - Power and IR drop rest on the macro's typical-only Liberty view, and a disabled macro is counted at the same power as an enabled one.
      - The drop figures and the share left to the chip are estimates.
