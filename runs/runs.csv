@@ -107,3 +107,12 @@ flat-ports-1,2026-12-23,top,checks,,,,,,,,make check-flat with port paths judged
 power-tables-1,2026-12-23,both,checks,,,,,,,,make power-tables ir-maps check-power on the layout of c2e03cb (development figures; estimate): whole block 378.5/203.8/25.5 mW at full/half/idle; cells idle 7.0% and half 54.1% of full; drop at 1.25 x 2.555% VDD and 2.467% VSS
 bist-gate-1,2026-12-23,both,checks,,,,,,,,make check-bist-phase check-bist-top on the final netlists of c2e03cb (development): 76 of 76 macros pass; 7 of 7 fault rounds with every flag following its own macro; the bad expectation of check-bist-phase-wrong fails naming macro 40
 views-1,2026-12-23,both,checks,,,,,,,,make views check-views on the layout of c2e03cb (development): 404 and 620 pins agree with the DEF; 1596 and 2465 Liberty arcs within 0.59 ps and 1.35 ps of the routed timing at SS; a moved pin and the FF model against SS timing fail
+ci-dry-run-10,2026-12-23,both,ci,,,,,0,,,clean clone of 93a8db2 with an empty home: .ci/run exit 0 in 18 minutes alone on the machine; same partition and top DEF files as the local build (phase b167c41d and top a42158fd); its logs were lost when the machine was restarted
+release-1,2026-12-23,both,signoff,4.8,,2.1,,0,,,make signoff at dfdf085 from an empty build folder at eight threads (11:47 to 16:33): partition SIGNOFF PASS 29 passed; top SIGNOFF OPEN 29 passed open mutants (tool row); exit 2 at check-clock-gating (whole block 94.14% against 95%); the checks after it made by make on the same build and passed
+phase-signoff-8,2026-12-23,phase,signoff,16.6,,8.3,,0,61253,24870,whole partition run within release-1 (29 minutes at -j 8): SIGNOFF PASS 29 passed; port skew 5.6 ps; clock slew 28.0 ps; ir 0.439% VDD and 0.586% VSS; power 104.03 mW; drc on 56 of 280 windows 0; lvs pass; mutants 100% and 90%; coverage 100% and 100%
+top-signoff-6,2026-12-23,top,signoff,4.8,,2.1,,0,42121,245338,whole top run within release-1 (117 minutes at -j 8; drc 98 of them): SIGNOFF OPEN 29 passed open mutants 24 of 30; setup +4.78 ps SS hold +2.08 ps FF; port skew 31.4 ps; clock slew 51.4 ps; ir 1.272% VDD and 1.571% VSS at 556.2 mW; drc on 501 of 2501 windows 0; lvs pass; goals pass (245338 of 246300 um2)
+power-runs-2,2026-12-23,both,checks,,,,,,,,six power runs by load within release-1 (106 minutes): whole block 379.46 / 204.84 / 26.70 mW at full / half / idle (estimate); cells idle 7.5% and half 54.3% of full; macros enabled 48.66 / 24.47 / 0 of 76; drop at 1.25 x 2.139% VDD and 2.696% VSS
+own-checks-6,2026-12-23,both,checks,,,,,,,,own checks of release-1 and after it on the same build: flow checks 10 of 10 at both levels (top +6.0 ps setup +4.0 ps hold); equiv-phase equiv-top-routed equiv-top EQUIVALENT; xreset pass; stand-in pass; BIST 76 of 76 and 7 of 7 rounds at both levels; clock gating FAIL 94.14%; SLVT 19.60%; idle macros 0 of 76; scan 8 of 8 (5872 to 5876 flops; 58.76 us); flat insertion 544.1 ps skew 115.1 ps setup +10.1 ps in_data[247] +26.4 ps hold +4.0 ps FF; views check pass (2465 arcs within 1.64 ps)
+phase-release-1,2026-12-23,phase,signoff,16.6,,8.3,,0,,,signoff --release -j 4 on the build of release-1: SIGNOFF PASS 29 passed
+top-release-1,2026-12-23,top,signoff,4.8,,2.1,,,,,signoff --release -j 4 on the build of release-1: stopped after 109 minutes in drc (112 of 501 windows) and mutants; the 20 checks reported had passed; an open item fails at a release so it cannot pass with the mutants row open
+ci-dry-run-11,2026-12-23,both,ci,,,,,0,,,clean clone of dfdf085 with an empty home: .ci/run exit 0 in 38 minutes beside the release run's power steps; same partition and top DEF files as release-1; equiv-phase equiv-top-routed equiv-top EQUIVALENT; scan 8 of 8; flow checks 10 of 10
