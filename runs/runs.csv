@@ -20,8 +20,8 @@ ci-dry-run,2026-12-21,phase,7_route,11.4,0,9.2,,0,,,clean clone; .ci/run exit 0 
 ci-dry-run,2026-12-21,top,4_place,-172.7,,4.1,,,,,worst top mem_bist fail flags
 ci-dry-run,2026-12-21,top,6_groute,-248.4,,3.9,4463,,,,hold repair only at global route
 ci-dry-run,2026-12-21,top,7_route,-95.9,,1.9,,261,,,router stopped after twelve passes; 94 shorts
-top-trial,2026-12-21,top,4_place,-31.7,-1214,-204,,,77607,12148,first top on the 138 x 181 um partition; partition clock pins given -340 ps, which counted the insertion twice (see top-first-pass)
-top-trial,2026-12-21,top,5_groute,-122.0,-3368,,3104,,,,P1 results to hub B scatter; 148% at the mouth of the P1/P2 channel; box 1.654:1, not 3:2
+top-trial,2026-12-21,top,4_place,-31.7,-1214,-204,,,77607,12148,"first top on the 138 x 181 um partition; partition clock pins given -340 ps, which counted the insertion twice (see top-first-pass)"
+top-trial,2026-12-21,top,5_groute,-122.0,-3368,,3104,,,,"P1 results to hub B scatter; 148% at the mouth of the P1/P2 channel; box 1.654:1, not 3:2"
 phase-second-pass,2026-12-21,phase,7_route,6.7,0,9.2,,0,66563,9368,registered BIST compare; placed +18.2 ps; clean rebuild of the partition
 top-second-pass-a,2026-12-21,top,6_groute,-173.4,-1714.5,7.7,165,,80180,12136,registered BIST compare and register-file write decode; P1 band run east along its channel's mouth; on the earlier partition views; placed -89.1 ps
 top-second-pass-b,2026-12-21,top,7_route,-62.1,-79.1,8.3,1144,2,77767,,placed -31.9 ps; worst scan_in[7] into a register-port flop under the crossing bound; 2 markers at output pins beside the grid's via stacks
@@ -29,7 +29,7 @@ top-second-pass-c,2026-12-21,top,7_route,-14.8,-30.9,2.9,,4,,,held fields and sc
 top-second-pass-d,2026-12-21,top,7_route,-36.3,-359.2,6.9,,0,,,output pins clear of the straps' via stacks; scan hops on the same side of every partition; no router marker
 top-second-pass-e,2026-12-21,top,7_route,-17.6,-44.0,0.7,,0,,,reset written into data and enable of the register file (not committed): synthesis still mapped the bits to flops with a synchronous reset and gated none more
 top-second-pass-f,2026-12-21,top,7_route,-35.2,-157.7,3.9,2121,0,79920,12409,register file and input queue behind RTL clock gates (top 93.7% gated); placed +35.9 ps; worst at line-buffer macro 9 behind hold buffers
-top-second-pass-g,2026-12-21,top,8_eco,5.1,0,8.7,1626,0,,,head of the input queue in entry 0 (placed +35.9 ps, routed -24.2 ps); ECO repairs setup then hold; flow checks 10 of 10
+top-second-pass-g,2026-12-21,top,8_eco,5.1,0,8.7,1626,0,,,"head of the input queue in entry 0 (placed +35.9 ps, routed -24.2 ps); ECO repairs setup then hold; flow checks 10 of 10"
 top-second-pass-h,2026-12-21,top,8_eco,7.0,0,8.6,,0,80025,12145,memories clocked from the free-running tree or the feed of the nearest clock gate; scan_out nets renamed
 phase-signoff-2,2026-12-21,phase,signoff,8.1,0,8.9,,0,67044,9405,whole run: 27 of 28 checks pass; drop/VDD 0.620% against 0.6%
 top-signoff-1,2026-12-21,top,signoff,7.4,,8.4,,0,80025,12145,whole run on commit 4f0810d: timing passes in both modes at every corner; drop 6.59% VDD and 6.74% VSS against 1.8%; test_mode slew; scan_in pins rewired by the stitch
@@ -50,8 +50,8 @@ ci-dry-run-4,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of c29a9c8 with an emp
 top-signoff-2-clocks,2026-12-22,top,signoff,,,,,,,,clocks alone on the same layout with the final pending list: PASS 16 of 16; port skew 25.8 ps against 35.5 ps at SS
 ci-dry-run-5,2026-12-22,both,ci,6.8,,5.3,,0,,,clean clone of 418b554 (pending list with the DRC rows) with an empty home: .ci/run exit 0 in 30 minutes; same partition and top DEF files
 top-equiv-retry,2026-12-22,top,signoff,,,,,,,,equiv and rtl alone with u_phase*/scan_in* added to the [[inserted]] ports: refused by sign-off 1.6d as matching no port; the tool rows stay
-own-checks-3,2026-12-22,both,checks,,,,,,,,own checks and power runs by load on the layout of 12d540d: equiv-top EQUIVALENT; scan 8 of 8; flat insertion 531.9 ps pass, skew 196.0 ps FAIL, hold inside -6.7 ps FF FAIL; gating 96.0%; SLVT 18.1%; idle 6.3% and half 53.8%; drop at 1.25 x 3.75% VDD and 3.96% VSS FAIL
-top-slew-trial,2026-12-22,top,8_eco,6.7,,5.2,,1,,,trial outside the committed flow: drivers of pins over the slew limit sized up in the ECO (13 of 18); sign-off electrical then 22 pins over at SS, worst 0.445 ns; not taken
+own-checks-3,2026-12-22,both,checks,,,,,,,,"own checks and power runs by load on the layout of 12d540d: equiv-top EQUIVALENT; scan 8 of 8; flat insertion 531.9 ps pass, skew 196.0 ps FAIL, hold inside -6.7 ps FF FAIL; gating 96.0%; SLVT 18.1%; idle 6.3% and half 53.8%; drop at 1.25 x 3.75% VDD and 3.96% VSS FAIL"
+top-slew-trial,2026-12-22,top,8_eco,6.7,,5.2,,1,,,"trial outside the committed flow: drivers of pins over the slew limit sized up in the ECO (13 of 18); sign-off electrical then 22 pins over at SS, worst 0.445 ns; not taken"
 phase-strap-offset,2026-12-22,phase,signoff,11.74,,8.09,,0,,,M5 straps at offset 0.86 um (layout not on main): sign-off whole SIGNOFF PASS with 27 checks; 103.64 mW; IR VDD 0.581%; own M4 pin spacing probe 0 pairs against 54
 top-fourth-pass-a,2026-12-22,top,8_eco,-41.5,,8.6,,,,,top rebuilt on the partition of phase-strap-offset with an M2-M7 via cut pitch of 0.078 um (not on main): setup misses from out_ready to the output stream's clock gate enables; the gates' clocks come about 147 ps before the registers' mean arrival
 top-fourth-pass-b,2026-12-22,top,5_cts,-66.0,,1.9,,,,,as top-fourth-pass-a with the first buffer level behind each gate whose enable misses moved ahead of the gate (182 levels at 171 gates; -84.1 ps without): out_ready paths leave the worst list; not routed before the landing time
@@ -62,12 +62,12 @@ top-fifth-pass-c,2026-12-22,top,8_eco,-57.3,,8.2,,0,,,as b with 26 M7 straps add
 top-fifth-pass-d,2026-12-22,top,6_groute,-223.3,,,,,,,as the final layout with 19 M7 straps placed 1.4 to 2.6 um from row ends (every point of a row within 2.6 um of a via stack of each net): global route crowded at the line-buffer memories' pin edges (x 288 um; 2083 congestion entries); stopped before detailed routing and taken back
 top-signoff-3-b,2026-12-22,top,signoff,,,,,,,,whole run on layout top-fifth-pass-b stopped after 40 minutes: clocks failed on the port skew (60.1 ps against 35.5 ps at SS; the input queue's entry 0 behind a gate whose feed carried three memory clock pins); slack 39 of 39 and electrical 21 slew pins as in top-signoff-3
 top-signoff-3,2026-12-22,top,signoff,6.1,,8.3,,104,78567,12219,whole run on the layout of 1a1c9ed (FAIL): 23 checks pass with timing in both modes at every corner (setup +6.1 ps SS; hold +8.3 ps FF) and clocks (port skew 25.4 ps); ir passes its limit but fails on its two pending rows that had no miss under them; drc fails M5.W.3 (104 markers; V6.S.1-2-3 and M4.S.2 gone); 21 slew pins; tool rows equiv/rtl/mutants
-own-checks-4,2026-12-22,both,checks,,,,,,,,own checks on the layout of 1a1c9ed: equiv-top EQUIVALENT; scan 8 of 8; xreset 4 of 4; flat insertion 538.2 ps pass, skew 174.7 ps FAIL, setup +5.4 and across +54.5 ps, hold +7.8 ps FF; gating 96.0%; SLVT 18.2%; idle 6.7% and half 54.0% of full load; drop at 1.25 x full load 2.77% VDD and 2.33% VSS pass (top power run after phase-signoff-5)
+own-checks-4,2026-12-22,both,checks,,,,,,,,"own checks on the layout of 1a1c9ed: equiv-top EQUIVALENT; scan 8 of 8; xreset 4 of 4; flat insertion 538.2 ps pass, skew 174.7 ps FAIL, setup +5.4 and across +54.5 ps, hold +7.8 ps FF; gating 96.0%; SLVT 18.2%; idle 6.7% and half 54.0% of full load; drop at 1.25 x full load 2.77% VDD and 2.33% VSS pass (top power run after phase-signoff-5)"
 ci-dry-run-6,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 181341d with an empty home: .ci/run exit 0 in 22 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed); top flow checks 10 of 10
-phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,second whole run on the same partition layout (out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks, record 22 of 22 figures equal to phase-signoff-4; made so that the top power run counts the partition at the power of its own run, after partial power runs of the partition
-top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc
+phase-signoff-5,2026-12-22,phase,signoff,11.74,,8.09,,0,,9383,"second whole run on the same partition layout (out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks, record 22 of 22 figures equal to phase-signoff-4; made so that the top power run counts the partition at the power of its own run, after partial power runs of the partition"
+top-signoff-3-irdrc,2026-12-22,top,signoff,,,,,104,,,"ir and drc alone on the layout of 1a1c9ed with the final pending list: ir PASS 2 of 2; drc OPEN on rule/M5.W.3 (104 markers) alone; SIGNOFF PARTIAL, open: drc"
 ci-dry-run-7,2026-12-22,both,ci,5.4,,8.6,,0,,,clean clone of 7016d30 with an empty home: .ci/run exit 0 in 15 minutes; same partition and top DEF files as the local build (layout of 1a1c9ed)
-top-fifth-pass-e,2026-12-22,top,8_eco,4.9,,8.6,,0,,,trial not on main: rows whose end lies under an M7 strap (within 0.1 um) give up the sites up to the strap edge (3345 rows trimmed at the floorplan); ECO +4.9 ps setup and +8.6 ps hold; sign-off ir alone PASS 2 of 2; its drc had drawn 137 of 509 windows when this record was written, and those windows hold no M5.W.3 marker by a reading of the deck reports (20 on the layout of 1a1c9ed); 28 slew pins in the flow view against 21
+top-fifth-pass-e,2026-12-22,top,8_eco,4.9,,8.6,,0,,,"trial not on main: rows whose end lies under an M7 strap (within 0.1 um) give up the sites up to the strap edge (3345 rows trimmed at the floorplan); ECO +4.9 ps setup and +8.6 ps hold; sign-off ir alone PASS 2 of 2; its drc had drawn 137 of 509 windows when this record was written, and those windows hold no M5.W.3 marker by a reading of the deck reports (20 on the layout of 1a1c9ed); 28 slew pins in the flow view against 21"
 top-sixth-pass-a,2026-12-23,top,8_eco,4.9,,8.6,,0,,,commit 6c0ff22: rows whose end lies under an M7 strap (within 0.1 um) shortened to the strap edge (3345 rows); ECO +4.9 ps setup and +8.6 ps hold; the flow view lists 27 slew pins and one load miss (nets round u_phase0)
 top-sixth-drc,2026-12-23,top,signoff,,,,,0,,,drc alone on layout a (54 minutes): 0 violations in 509 of 2542 windows; FAIL only on the M5.W.3 pending row with no miss under it (row removed)
 top-sixth-pass-b,2026-12-23,top,7_route,-832.4,-208421.1,6.0,,2074,,,trial: repair_design on the global routes inserted 15718 buffers in 12215 nets; detailed routing left 2074 faults that extraction refused; taken back
@@ -75,32 +75,32 @@ top-sixth-pass-c,2026-12-23,top,7_route,-794.2,,1.5,,,,,trial: as b with -max_wi
 top-sixth-pass-d,2026-12-23,top,8_eco,4.9,,8.6,,0,,,commit ddf7a3d: repeaters (BUFx4 every 100 um) along the shortest path round the partitions on nets over the slew or load limit at global route: 99 repeaters on 38 nets; no slew or load miss in the flow view after the ECO
 top-signoff-4,2026-12-23,top,signoff,-3.0,,8.4,,0,82007,12519,whole run on layout d (commit 763cb7e; FAIL): 23 checks pass with drc (0 violations) and ir (1.45% at 555.1 mW); electrical fails at clockgate$_17/SE 0.366 ns (scan enable branch); setup -3.0 ps SS in_valid to line_buffer ready_q; clocks port skew 70.9 ps SS and clock-pin slew 77.6 ps TT; tool rows open
 top-sixth-pass-e,2026-12-23,top,8_eco,-17.3,,7.2,,0,,,trial: gates driving more than three buffers cloned at the tree stage (6 copies); ECO -17.3 ps after two rounds; taken back
-top-sixth-pass-f,2026-12-23,top,8_eco,5.0,,4.1,,0,,,trial: clock fixes in the ECO (clones of at most 3 buffers; clock drivers over 85 ps sized; bypass margin 15 ps): sign-off clocks alone pass (port skew 34.2 ps SS) but slack -4.2 ps SS (17 endpoints); with rounds until +6 ps: slack +5.2 ps, port skew 36.0 ps FAIL
-top-sixth-pass-g,2026-12-23,top,8_eco,9.6,,8.7,,0,,,trial: clones of at most 2 buffers: slack +4.1 ps, port skew 37.0 ps FAIL (entry 0 buffer kept); late-leaf sizing and stronger small gates made the port registers later and were left out
-top-sixth-pass-h,2026-12-23,top,8_eco,10.0,,4.7,,0,,,commit 463be73: clones of at most 2 buffers, bypass margin 10 ps, rounds until +6 ps (three rounds, two buffers taken out); sign-off slack, electrical and clocks alone pass: setup +5.5 ps, hold +4.4 ps, port skew 19.3 ps SS and 22.8 ps FF, clock slew 52.2 ps TT; flow checks 10 of 10
+top-sixth-pass-f,2026-12-23,top,8_eco,5.0,,4.1,,0,,,"trial: clock fixes in the ECO (clones of at most 3 buffers; clock drivers over 85 ps sized; bypass margin 15 ps): sign-off clocks alone pass (port skew 34.2 ps SS) but slack -4.2 ps SS (17 endpoints); with rounds until +6 ps: slack +5.2 ps, port skew 36.0 ps FAIL"
+top-sixth-pass-g,2026-12-23,top,8_eco,9.6,,8.7,,0,,,"trial: clones of at most 2 buffers: slack +4.1 ps, port skew 37.0 ps FAIL (entry 0 buffer kept); late-leaf sizing and stronger small gates made the port registers later and were left out"
+top-sixth-pass-h,2026-12-23,top,8_eco,10.0,,4.7,,0,,,"commit 463be73: clones of at most 2 buffers, bypass margin 10 ps, rounds until +6 ps (three rounds, two buffers taken out); sign-off slack, electrical and clocks alone pass: setup +5.5 ps, hold +4.4 ps, port skew 19.3 ps SS and 22.8 ps FF, clock slew 52.2 ps TT; flow checks 10 of 10"
 phase-signoff-6,2026-12-23,phase,signoff,11.74,,8.09,,0,,9383,whole run on the partition rebuilt from a clean build folder (same layout; out folder build/signoff/deconv_phase; no --record): SIGNOFF PASS with 28 checks and the figures of phase-signoff-5 (103.64 mW); made so that the top's levels check and power count the partition at its own run
 top-sixth-pass-i,2026-12-23,top,8_eco,10.0,,8.7,,0,,,trial: top sinks brought into a window for the skew across the hierarchy with delay buffers taken as 15 ps and late drivers sized up from round 1: flat skew 125.4 ps then 122.0 ps with the window centred (three buffers put a memory 105 ps later; parent sizing made a leaf 4 ps later); taken back
-top-sixth-pass-j,2026-12-23,top,8_eco,10.0,,8.7,,0,,,commit c2e03cb: window of 114 ps from 5 ps before the partitions' earliest sink; 9 leaves and 46 sinks delayed by 58 BUFx4 in round 1; one single-load leaf taken out and one driver sized up in round 2; make check-flat: insertion 501.0 ps and skew 112.4 ps pass; sign-off slack, electrical and clocks alone pass (setup +6.4 ps SS, hold +8.5 ps, clock-pin slew 59.2 ps TT)
+top-sixth-pass-j,2026-12-23,top,8_eco,10.0,,8.7,,0,,,"commit c2e03cb: window of 114 ps from 5 ps before the partitions' earliest sink; 9 leaves and 46 sinks delayed by 58 BUFx4 in round 1; one single-load leaf taken out and one driver sized up in round 2; make check-flat: insertion 501.0 ps and skew 112.4 ps pass; sign-off slack, electrical and clocks alone pass (setup +6.4 ps SS, hold +8.5 ps, clock-pin slew 59.2 ps TT)"
 top-signoff-5,2026-12-23,top,signoff,6.4,,8.5,,0,83359,12621,whole run on layout j (commit c2e03cb; --record; 64 minutes at -j 8): SIGNOFF OPEN with 26 checks passed and only the tool rows open (mutants 24 of 30; equiv and rtl on the 32 partition scan_in pins; one undecided register); setup +6.4 ps SS in_data[247] to the input queue's entry 0; hold +8.5 ps FF; port skew 25.9 ps SS; clock-pin slew 59.2 ps TT; electrical 13 of 13; drc 0 violations in 509 windows; lvs; gatesim 24 of 24; ir 1.463% VDD and 1.480% VSS at 555.2 mW (estimate)
-own-checks-5,2026-12-23,both,checks,,,,,,,,own checks and power runs by load on the layout of c2e03cb after phase-signoff-6: equiv-top first no answer (no relation between the registers found; 2270 without partner), then EQUIVALENT in 44 s with the ECO copies of clock gates folded back (commit c403326); equiv-top-routed EQUIVALENT in 35 s; scan 8 of 8; xreset 4 of 4 and 2 of 2; flat insertion 501.0 ps and skew 112.4 ps pass, setup +10.4 ps and across +55.4 ps, hold +23.3 ps slow and +7.8 ps FF, across +26.2 ps FF; gating 96.01%; SLVT 17.19%; idle 7.0% and half 54.1% of full load, busy fraction 0.5038; drop at 1.25 x 2.555% VDD and 2.467% VSS pass; macros enabled in idle 0 of 76
-equiv-top-trials,2026-12-23,top,checks,,,,,,,,the equivalence checker on the final top netlists of 463be73 and c2e03cb: no answer with the reset named (compared from power-up and after the reset; registers without reset chosen after it); with copies of clock gates declared as allowed; with registers paired; with clock gates read as enables; with registers free to settle; with test_mode held at 0; several of these at three threads or budgets of 300 to 900 s, at which the layout of 763cb7e ended with no answer too (it proves in 35 s at eight threads and the default budget); bisection at eight threads: the ECO without clock fixes proves (0d092ec and c2e03cb), the ECO with the gate copies alone gives no answer, and folding the nine copies back into their gates proves in 30 s
+own-checks-5,2026-12-23,both,checks,,,,,,,,"own checks and power runs by load on the layout of c2e03cb after phase-signoff-6: equiv-top first no answer (no relation between the registers found; 2270 without partner), then EQUIVALENT in 44 s with the ECO copies of clock gates folded back (commit c403326); equiv-top-routed EQUIVALENT in 35 s; scan 8 of 8; xreset 4 of 4 and 2 of 2; flat insertion 501.0 ps and skew 112.4 ps pass, setup +10.4 ps and across +55.4 ps, hold +23.3 ps slow and +7.8 ps FF, across +26.2 ps FF; gating 96.01%; SLVT 17.19%; idle 7.0% and half 54.1% of full load, busy fraction 0.5038; drop at 1.25 x 2.555% VDD and 2.467% VSS pass; macros enabled in idle 0 of 76"
+equiv-top-trials,2026-12-23,top,checks,,,,,,,,"the equivalence checker on the final top netlists of 463be73 and c2e03cb: no answer with the reset named (compared from power-up and after the reset; registers without reset chosen after it); with copies of clock gates declared as allowed; with registers paired; with clock gates read as enables; with registers free to settle; with test_mode held at 0; several of these at three threads or budgets of 300 to 900 s, at which the layout of 763cb7e ended with no answer too (it proves in 35 s at eight threads and the default budget); bisection at eight threads: the ECO without clock fixes proves (0d092ec and c2e03cb), the ECO with the gate copies alone gives no answer, and folding the nine copies back into their gates proves in 30 s"
 ci-dry-run-8,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of f6bce01 with an empty home: .ci/run exit 0 in 15.5 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase and equiv-top-routed EQUIVALENT; top flow checks 10 of 10
-ci-dry-run-9,2026-12-23,both,ci,11.4,,7.8,,0,,,clean clone of 7240f62 with an empty home: .ci/run exit 0 in 18 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase, equiv-top-routed and equiv-top (9 clock-gate copies folded back) EQUIVALENT; top flow checks 10 of 10
-build-s8,2026-12-23,both,build,10.0,,4.7,,0,,,make phase top from an empty build folder at commit 463be73 (4 minutes at eight threads): the same top 8_eco results as before (ECO +10.0 ps setup, +4.7 ps hold)
-top-signoff-5-stopped,2026-12-23,top,signoff,,,,,,,,whole run on the layout of 463be73 stopped after 20 minutes, once the skew fix of c2e03cb changed the layout; no result kept
+ci-dry-run-9,2026-12-23,both,ci,11.4,,7.8,,0,,,"clean clone of 7240f62 with an empty home: .ci/run exit 0 in 18 minutes; same partition and top DEF files as the local build (layout of c2e03cb); equiv-phase, equiv-top-routed and equiv-top (9 clock-gate copies folded back) EQUIVALENT; top flow checks 10 of 10"
+build-s8,2026-12-23,both,build,10.0,,4.7,,0,,,"make phase top from an empty build folder at commit 463be73 (4 minutes at eight threads): the same top 8_eco results as before (ECO +10.0 ps setup, +4.7 ps hold)"
+top-signoff-5-stopped,2026-12-23,top,signoff,,,,,,,,"whole run on the layout of 463be73 stopped after 20 minutes, once the skew fix of c2e03cb changed the layout; no result kept"
 phase-62-floorplan,2026-12-23,phase,route,14.9,0.0,8.7,,0,66375,24870,partition on the 62% outline at b00f1eb: 7.5 um pin channel; floorplan 62.4% of 14280 um2 free (8911 um2 of cells counted as scan flops); die 130.84 x 190.08 um; routed with 0 violations in 53 s at eight threads; flow setup +14.9 ps and hold +8.7 ps
 phase-ir-1,2026-12-23,phase,signoff,16.6,,8.3,,,,24870,signoff --only slack electrical ir clocks on the partition of b00f1eb: all pass; ir 0.44% VDD and 0.59% VSS against 0.6% (worst at the mouths of the first and second pin channels at y 41.6 to 42.4 um)
 phase-signoff-7,2026-12-23,phase,signoff,16.6,,8.3,,0,66375,24870,whole partition run on the layout of b00f1eb: 28 passed and record failed (die and core area recorded as 25444 um2 from the old outline; renewed by --only placement --record); setup +16.6 ps and hold +8.3 ps; power 104.03 mW; ir 0.586%; drc 0; lvs pass
 top-seventh-pass-a,2026-12-23,top,eco,-1.7,-2.1,6.9,,0,87612,245338,top on the new partition and the new stitch at 3e266d5 (whole flow in 4 minutes): route -33.5 ps; ECO -1.7 ps setup and +6.9 ps hold; flat skew 131.8 ps with the old window (latest top sink the output banks' read registers at 566.5 ps); flat setup -334.3 ps on the P1 to P2 scan hop (exception ends nothing flat)
-top-seventh-pass-b,2026-12-23,top,eco,2.7,,7.8,,0,,,window re-measured (232.1 to 291.0 ps inside the partition) and size-up passed up the tree past a driver at the largest size: flat skew 120.6 ps, earliest sink an output bank macro at 423.0 ps sped up with its leaf buffer in the last balancing round
-top-seventh-pass-c,2026-12-23,top,eco,1.8,,7.8,,0,,,every round delays early sinks, late fixes end a round before the last (b6a0d39): flat skew 110.0 ps; flow setup +1.8 ps
+top-seventh-pass-b,2026-12-23,top,eco,2.7,,7.8,,0,,,"window re-measured (232.1 to 291.0 ps inside the partition) and size-up passed up the tree past a driver at the largest size: flat skew 120.6 ps, earliest sink an output bank macro at 423.0 ps sped up with its leaf buffer in the last balancing round"
+top-seventh-pass-c,2026-12-23,top,eco,1.8,,7.8,,0,,,"every round delays early sinks, late fixes end a round before the last (b6a0d39): flat skew 110.0 ps; flow setup +1.8 ps"
 top-slack-5,2026-12-23,top,signoff,-2.4,,,,,,,signoff --only slack electrical clocks on the layout of b6a0d39: setup -2.384 ps at SS func on bist_done[3] to u_reg_file.bist_armed[1] (1 of 33980 endpoints); electrical pass
-top-seventh-pass-d,2026-12-23,top,eco,2.4,,4.0,,0,,,useful skew with BUFx4 on 20 registers and clock gates under 10 ps and a window 9 ps below the partitions' earliest sink (cabf7e6): flat skew 109.9 ps, flat port setup +1.3 ps
-top-slack-6,2026-12-23,top,signoff,-1.9,,,,,,,signoff --only slack electrical clocks on the layout of cabf7e6: setup -1.873 ps on the same BIST arming path, whose capture clock had no room for a BUFx4 in the window
-top-seventh-pass-e,2026-12-23,top,eco,6.7,,4.0,,0,,,useful skew takes a BUFx2 where a BUFx4 leaves the window (69 registers in all): ECO +6.7 ps setup and +4.0 ps hold; flat skew 115.1 ps, flat setup +10.1 ps, flat port setup +4.7 ps, flat hold +4.0 ps at FF
-top-slack-7,2026-12-23,top,signoff,4.8,,2.1,,,,,signoff --only slack electrical clocks on the layout of the last ECO change: slack 39 of 39, electrical 13 of 13, clocks pass; setup +4.78 ps, hold +2.08 ps
-top-equiv-rtl-1,2026-12-23,top,signoff,,,,,,,,signoff --only equiv rtl on the restitched top: equiv 6 of 6 and rtl 6 of 6 pass; nothing fails under the pending rows equiv:macros, rtl:macros and rtl:registers, which were removed; rtl points list only the lockup latch
-equiv-top-7,2026-12-23,top,checks,,,,,,,,make equiv-top on the final netlist of the restitched top, partitions' scan inputs as the layout drives them: EQUIVALENT in 49 s at eight threads
+top-seventh-pass-d,2026-12-23,top,eco,2.4,,4.0,,0,,,"useful skew with BUFx4 on 20 registers and clock gates under 10 ps and a window 9 ps below the partitions' earliest sink (cabf7e6): flat skew 109.9 ps, flat port setup +1.3 ps"
+top-slack-6,2026-12-23,top,signoff,-1.9,,,,,,,"signoff --only slack electrical clocks on the layout of cabf7e6: setup -1.873 ps on the same BIST arming path, whose capture clock had no room for a BUFx4 in the window"
+top-seventh-pass-e,2026-12-23,top,eco,6.7,,4.0,,0,,,"useful skew takes a BUFx2 where a BUFx4 leaves the window (69 registers in all): ECO +6.7 ps setup and +4.0 ps hold; flat skew 115.1 ps, flat setup +10.1 ps, flat port setup +4.7 ps, flat hold +4.0 ps at FF"
+top-slack-7,2026-12-23,top,signoff,4.8,,2.1,,,,,"signoff --only slack electrical clocks on the layout of the last ECO change: slack 39 of 39, electrical 13 of 13, clocks pass; setup +4.78 ps, hold +2.08 ps"
+top-equiv-rtl-1,2026-12-23,top,signoff,,,,,,,,"signoff --only equiv rtl on the restitched top: equiv 6 of 6 and rtl 6 of 6 pass; nothing fails under the pending rows equiv:macros, rtl:macros and rtl:registers, which were removed; rtl points list only the lockup latch"
+equiv-top-7,2026-12-23,top,checks,,,,,,,,"make equiv-top on the final netlist of the restitched top, partitions' scan inputs as the layout drives them: EQUIVALENT in 49 s at eight threads"
 top-mutants-1,2026-12-23,top,function,,,,,,,,signoff --only lock design bench coverage mutants on the frozen RTL (-j 4): design bench coverage pass; mutants 24 of 30 and 18 of 20; the same 50 mutants and verdicts as top-signoff-5; a copy with one more test in the testbench drew the same 50
 top-survivors-1,2026-12-23,top,function,,,,,,,,survivors 1 12 16 20 23 24 91 93 applied by hand to copies of the RTL and run through the twelve bench runs from all ones: outputs equal to the RTL's in every cycle for all but 20 (test=workload and test=half fail); 23 from zeros or a random start fails 11 of 12 runs
 flat-ports-1,2026-12-23,top,checks,,,,,,,,make check-flat with port paths judged from the mean arrival at the top's own registers on the layout of c2e03cb (development): mean 431.7 ps against 439.0 ps at all registers; in_data[247] to the input queue +5.5 ps where the old reference read -16.2 ps; a tightened input budget fails
