@@ -103,7 +103,7 @@ The macros keep their contents through either reset, so weights stay loaded.
 In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly.
 
 Clock insertion
-   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (501.0 ps in ``make check-flat``, own-checks-5, c2e03cb).
+   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (544.1 ps in ``make check-flat``, release-1).
    The chip's tree should balance the block's ``clk`` pin against the mean arrival at the port registers below.
 
 Jitter
@@ -213,12 +213,15 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - 1.272% VDD, 1.571% VSS
      - release-1
    * - drop at 1.25 times full load
-     - 2.555% VDD, 2.467% VSS
-     - ``make check-ir-drop``, own-checks-5 (c2e03cb)
+     - 2.139% VDD, 2.696% VSS
+     - ``make check-power``, release-1
+
+Power by load, with the activity behind each figure, is in the release record (Release 1.0, Power by load): for the whole block, standard cells and macros, 379.5 mW at full load, 204.8 mW at half load and 26.7 mW at idle (release-1, estimates).
+The drop maps of both levels are in the documents' images (``ir_map_deconv_phase.png``, ``ir_map_gromwell_deconv.png``).
 
 The specification limits the static drop at 1.25 times full load to 3% per rail, from the bumps to the cells.
 The analysis holds every feed point at the ideal rail, so all drop ahead of the bumps (package, bumps and their vias to M9) is the chip's.
-The block leaves 0.445% (3.1 mV) on VDD and 0.533% (3.7 mV) on VSS of that limit for the chip's share at 1.25 times full load (own-checks-5, c2e03cb).
+The block leaves 0.861% (6.0 mV) on VDD and 0.304% (2.1 mV) on VSS of that limit for the chip's share at 1.25 times full load (release-1).
 These figures are estimates, since the macro's Liberty view is typical only and the analysis gives every macro one power figure, so the 0.1 mW of a disabled macro is not modelled.
 
 Test
@@ -229,21 +232,21 @@ Every register but the synchronizer stages is a scan flop (``SDFHx1``, with an i
 Eight chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn, then through the top's own flops of chain ``k``, to ``scan_out[k]``.
 The top segment of chain 7 holds the register-port flops on ``csr_clk``, which hand over to core flops through a lockup latch on ``csr_clk``, and it ends on a core flop.
 
-.. list-table:: Chain lengths (``make check-scan-top``, own-checks-5, c2e03cb)
+.. list-table:: Chain lengths (``make check-scan-top``, release-1)
    :header-rows: 1
 
    * - Chains
      - Flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 2, 4, 6
+   * - 0, 2, 5
      - 5,872
      - not inverting
-   * - 1, 3, 5
+   * - 1, 3, 4, 6
      - 5,873
      - inverting
    * - 7
-     - 5,877
-     - inverting
+     - 5,876 and one lockup latch
+     - not inverting
 
 A chain of odd length inverts.
 The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges later, for a chain of L flops.
@@ -251,10 +254,10 @@ The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges
 Shift procedure
    1. With both clocks stopped, hold ``rst_n`` and ``csr_rst_n`` high and set ``test_mode`` and ``scan_en`` to 1.
    2. Drive ``clk`` and ``csr_clk`` from one tester clock of at most 100 MHz, in phase.
-   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.8 us at 100 MHz for 5,877 flops, c2e03cb).
+   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.76 us at 100 MHz for 5,876 flops, release-1).
    4. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The shift has been simulated on the final top netlist through all eight chains (8 of 8, own-checks-5, c2e03cb).
+The shift has been simulated on the final top netlist through all eight chains (8 of 8, release-1).
 No test patterns are delivered with the block, and no capture mode is timed.
 In particular, the reset pins' direct path in ``test_mode`` is timed in neither mode, so both resets must stay high during shift and capture.
 
