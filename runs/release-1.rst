@@ -216,7 +216,7 @@ Clock gating is the one own check that fails.
 The partition has 7,856 of 8,097 flops behind a gate (97.02%), the top's own 12,818 of 14,606 (87.76%), the whole block 94.14% against the specification's 95%.
 The routed and the synthesized top netlists give the same count, so the flops are ungated from synthesis on; the layout of ``c2e03cb`` had the top's own at 93.8% and the block at 96.01% (own-checks-5).
 The ungated top flops are chiefly ``u_input_path.u_tile_broadcast.bc_tile_data`` (640), ``phase_cfg_data`` (216), ``bist_fail`` (76), ``u_mem_bist.fail`` (28) and 32 each of ``bc_wt_addr``, ``held_wdata`` and ``csr_rdata``.
-Why the synthesis of this commit leaves them on the free clock was not found in this session.
+The top's synthesis log reads "1722 clock gates for 11513 bits, of which 256 keep a multiplexer; no gate for 0 bits in small sets and 0 with a late or untimed enable", so it found about a thousand fewer bits with an enable than it gated in the first layout pass (1,873 gates for 12,569 of 14,449 registers), at the same RTL and synthesis script; the partition's timing view, which the top's synthesis reads, is the input that changed. Why that takes the enables away was not found in this session.
 
 Release bars
 ------------
