@@ -81,7 +81,7 @@ Open, each listed in the [pending list](signoff/pending) where a check reports i
 - The top was not run to its end with the release bars: top-release-1 was stopped in DRC to free the cores, after every check it had reported had passed; with its open `mutants` row it cannot pass them, since an open item fails at a release.
 - The split of the skew budget (34 ps inside a partition, 15 ps between partition pins, 15 ps for top registers, nominal) is not judged by a check of its own; the flat check judges the total across the hierarchy.
 - Small margins: top hold +2.1 ps at FF, top port skew 31.4 of 35.5 ps, and the partition's drop 0.586% against its 0.6% share (0.014 points).
-- The layout's own timing after the ECO reads port paths about 4 ps pessimistic against sign-off, since the ECO's timing session reads the constraints before the parasitics; the flow's final check reads them in sign-off's order (setup +6.0 ps, hold +4.0 ps).
+- The layout's own timing after the ECO read +6.7 ps of setup and +4.0 ps of hold where sign-off reads +4.8 ps and +2.1 ps on the same database (release-1): its session reads the constraints before the parasitics, so its port budgets count from another reference register, and it reads about 2 ps optimistic; the flow's final check reads them in sign-off's order (setup +6.0 ps, hold +4.0 ps).
 - The IR drop counts each macro at its Liberty power, above the 2.5 mW of the requirement; the sign-off command gives every macro one figure, so the 0.1 mW of a disabled macro is not modelled. Power and IR figures are estimates.
 - No capture mode is timed, and BIST runs March C- only; a fault that March C- cannot see is outside the bench.
 
