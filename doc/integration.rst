@@ -216,8 +216,8 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - 2.139% VDD, 2.696% VSS
      - ``make check-power``, release-1
 
-Power by load, with the activity behind each figure, is in the release record (Release 1.0, Power by load): for the whole block, standard cells and macros, 379.5 mW at full load, 204.8 mW at half load and 26.7 mW at idle (release-1, estimates).
-The drop maps of both levels are in the documents' images (``ir_map_deconv_phase.png``, ``ir_map_gromwell_deconv.png``).
+Power by load, with the activity behind each figure, is in the record Release 1.0: the whole sign-off run from a clean checkout (Power by load): for the whole block, standard cells and macros, 379.5 mW at full load, 204.8 mW at half load and 26.7 mW at idle (release-1, estimates).
+The drop maps of both levels are drawn with that record, among the documents' images.
 
 The specification limits the static drop at 1.25 times full load to 3% per rail, from the bumps to the cells.
 The analysis holds every feed point at the ideal rail, so all drop ahead of the bumps (package, bumps and their vias to M9) is the chip's.
@@ -387,7 +387,7 @@ They leave out the clock uncertainty, which the parent applies. They carry the b
 A model holds no max-delay bound, so the parent must bound ``rst_n`` and ``csr_rst_n`` at the block's pins as the block's SDC does.
 The top's model keeps setup arcs on ``scan_in``, which the block's functional constraints do not time, since they end in a setup false path at the partitions' ``scan_in`` pins. The parent may give ``scan_in`` the same exception in its functional mode.
 The LEF's SIZE is the bounding box. The kit's technology LEF has no OVERLAP layer, so the L is given by the obstructions alone.
-Both SDC files source the sign-off command's helper for the port budgets (``at_mean_arrival``).
+Both SDC files source the sign-off command's procedure for the port budgets (``at_mean_arrival``).
 
 ``make check-views`` holds the LEF's pins against the final DEF (name, direction, layer and every shape, none missing or extra) and looks for obstructions outside the die's outline.
 It compares each setup, hold, clock-to-output and input-to-output arc of the SS Liberty with a timing session on the routed database, its SPEF and the views' SDC at SS, within 2 ps plus the table's interpolation allowance.

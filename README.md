@@ -12,7 +12,7 @@ The picture is the placed top of release 1.0, drawn by `make picture-top`; the [
 ## Release 1.0
 
 **Release 1.0 is commit `dfdf085`.**
-All figures below come from one `make signoff` at that commit, in a checkout with no local changes and an empty build folder, at eight threads, and from the `make` targets that ran on the same build after it stopped at the clock-gating check (run release-1, [record](runs/release-1.rst)); later commits change records, pictures and documents only.
+All figures below come from one `make signoff` at that commit, in a checkout with no local changes and an empty build folder, at eight threads, and from the `make` targets that ran on the same build after it stopped at the clock-gating check (run release-1, record [Release 1.0: the whole sign-off run from a clean checkout](runs/release-1.rst)); later commits change records, pictures and documents only.
 
 - The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (release-1), and SIGNOFF PASS with the release bars too (`signoff run --release`, phase-release-1).
 - The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 29 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on the single row of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output. The project's stand-in check for it passes. Every other check passes, timing, DRC, LVS, IR, clocks and the goals on the 62% outline among them.
