@@ -1,6 +1,6 @@
-set options [dict create -blackbox {} -lib {} -clock_gate {}]
+set options [dict create -blackbox {} -lib {} -clock_gate {} -unset_setup_to {}]
 foreach {key value} $argv {
-    if {$key in {-blackbox -lib}} {
+    if {$key in {-blackbox -lib -unset_setup_to}} {
         dict lappend options $key $value
     } else {
         dict set options $key $value
@@ -8,7 +8,7 @@ foreach {key value} $argv {
 }
 foreach key {-top -files -sdc -out} {
     if {![dict exists $options $key]} {
-        error "usage: synth.tcl -top NAME -files LIST -sdc FILE -out NETLIST \[-blackbox MODULE\].. \[-lib FILE\].. \[-clock_gate CELL\]"
+        error "usage: synth.tcl -top NAME -files LIST -sdc FILE -out NETLIST \[-blackbox MODULE\].. \[-lib FILE\].. \[-clock_gate CELL\] \[-unset_setup_to PINS\].."
     }
 }
 set top [dict get $options -top]
@@ -41,6 +41,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+
+# Setup exceptions that end at the given pins of a black box are taken out again here; layout
+# and sign-off keep them. gatesyn keeps the enable multiplexer of a register whose path it
+# counts as excepted, and it counted a setup-only false path into one partition's scan_in pins
+# against the registers that feed that partition's other pins: at the top the false path into
+# the four partitions' scan_in pins left 876 register bits ungated (1,722 gates for 11,513 bits
+# with it, 1,848 for 12,389 without). Only wires reach these pins, so the logic is the same.
+foreach pins [dict get $options -unset_setup_to] {
+    unset_path_exceptions -setup -to [get_pins $pins]
+}
 
 # Registers that share an enable go behind an inferred gate. The gate's test enable is
 # tied low here and joined to scan_en by the scan step in layout.
