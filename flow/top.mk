@@ -51,15 +51,20 @@ TOP_CLOCK_GATE = ICGx1_ASAP7_75t_L
 # A target-specific list would reach the partition's stages too, as prerequisites of the
 # top's, and change their stamps; the top's list is a variable of its own.
 TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
+# The setup-only false path into the partitions' scan_in pins (func constraints) is left out
+# of synthesis: kept, it took the clock gates off 876 register bits that feed the partitions'
+# other pins. Only wires reach these pins; layout and sign-off keep the false path.
+TOP_SYNTH_UNSET_SETUP = u_phase*/scan_in[*]
 
 $(TOP_SYNTH_DIR)/inputs.sha: $(TOP_ABSTRACT)/$(PHASE)_SS.lib FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_ABSTRACT)/$(PHASE)_SS.lib \
 		--value "$(SYNTH_VERSION)" --value "$(TOP_RTL)" --value "$(TOP_DONT_USE)" --value "$(LIBS_SLOW)" \
-		--value "$(TOP_CLOCK_GATE)"
+		--value "$(TOP_CLOCK_GATE)" --value "$(TOP_SYNTH_UNSET_SETUP)"
 
 $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$@,-blackbox $(PHASE) \
-		-lib $(TOP_ABSTRACT)/$(PHASE)_SS.lib -clock_gate $(TOP_CLOCK_GATE),$(TOP_DONT_USE))
+		-lib $(TOP_ABSTRACT)/$(PHASE)_SS.lib -clock_gate $(TOP_CLOCK_GATE) \
+		-unset_setup_to '$(TOP_SYNTH_UNSET_SETUP)',$(TOP_DONT_USE))
 
 # layout stages
 TOP_FLOW_FILES = flow/common/load.tcl flow/common/report.tcl flow/common/threshold.tcl flow/top/straps.tcl $(TOP_SDC) \
