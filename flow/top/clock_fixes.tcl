@@ -67,6 +67,19 @@ proc clone_gate {gate loads gate_buffers} {
     $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     return $clones
 }
+# A gate whose buffers lie far apart drives the long wires between them itself: a copy of
+# the gate that clocks the partition configuration registers stood between two leaf
+# buffers 134 um apart and took 70.7 ps from its clock to its output, which put three of
+# these registers 10 to 15 ps past the top's window and the skew across the hierarchy at
+# 125.2 ps. Such a gate gets a copy beside each of its buffers.
+set ::gate_spread 40.0
+proc load_spread {loads} {
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    if {[llength $xs] < 2} { return 0.0 }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+        [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 proc clone_heavy_gates {gate_buffers} {
     set block [ord::get_db_block]
     set gates 0
@@ -79,7 +92,7 @@ proc clone_heavy_gates {gate_buffers} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} { lappend loads $iterm }
         }
-        set made [clone_gate $inst $loads $gate_buffers]
+        set made [clone_gate $inst $loads [expr {[load_spread $loads] > $::gate_spread ? 1 : $gate_buffers}]]
         if {$made > 0} {
             incr gates
             incr clones $made
@@ -343,15 +356,27 @@ proc clock_feeder {inst} {
     }
     return ""
 }
+# The feeder then drives the register itself, so the buffer stays where that wire would be
+# long: a copy of a clock gate left 61 um from a register after its leaf buffer came out,
+# and sign-off read 87.4 ps of slew at that clock pin at the typical corner, over its 60 ps.
+set ::bypass_reach 25.0
 proc bypass_single_load {inst} {
     set loads [clock_loads_of $inst]
     if {[llength $loads] != 1} { return 0 }
     set in [[$inst findITerm A] getNet]
     set feeder ""
     foreach iterm [$in getITerms] {
-        if {[$iterm isOutputSignal]} { set feeder [[$iterm getInst] getMaster] }
+        if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
     }
-    if {$feeder eq "" || ![string match {[BI][UC][FG]*} [$feeder getName]]} { return 0 }
+    if {$feeder eq "" || ![string match {[BI][UC][FG]*} [[$feeder getMaster] getName]]} { return 0 }
+    lassign [$feeder getLocation] fx fy
+    lassign [[[lindex $loads 0] getInst] getLocation] sx sy
+    set reach [expr {(abs($fx - $sx) + abs($fy - $sy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$reach > $::bypass_reach} {
+        puts [format "clock fixes: %s stays, since its feeder %s is %.1f um from its register" \
+            [$inst getName] [$feeder getName] $reach]
+        return 0
+    }
     set out [[$inst findITerm Y] getNet]
     set kept [$in isDoNotTouch]
     $in setDoNotTouch 0

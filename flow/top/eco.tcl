@@ -46,6 +46,57 @@ set skew_limit 120
 set skew_margin 5
 set window_below 9
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Hold buffers from an earlier round can stay on a path that its later clock arrivals no
+# longer need: one round left three (52 ps at the slow corner) ahead of an input-queue
+# register that then missed setup from in_valid by 8.4 ps with 76.7 ps of hold slack at the
+# fast corner. On the worst path to each end under the setup goal, the hold buffers with the
+# most hold slack through their output come out, as many as that slack pays for at the given
+# price each while keeping the given slack; paths through no removed buffer keep their delay,
+# and the hold repair that follows mends what is short.
+proc shed_hold_buffers {goal price keep} {
+    set block [ord::get_db_block]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $goal -unique_paths_to_endpoint] {
+        lappend ends [get_property $path endpoint]
+    }
+    set removed 0
+    set shed_ends 0
+    foreach end $ends {
+        # one path per group comes back: the worst of them
+        set path ""
+        foreach candidate [find_timing_paths -path_delay max -to $end] {
+            if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+                set path $candidate
+            }
+        }
+        if {$path eq "" || [get_property $path slack] > $goal} continue
+        set candidates {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {![string match hold*/Y $name]} continue
+            set inst [$block findInst [lindex [split $name /] 0]]
+            if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set hold [get_property $pin slack_min]
+            if {$hold eq "INF"} continue
+            lappend candidates [list [$inst getName] $hold]
+        }
+        set chosen {}
+        foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+            lassign $candidate name hold
+            if {$hold - $price * ([llength $chosen] + 1) < $keep} break
+            lappend chosen $name
+        }
+        if {![llength $chosen]} continue
+        set slack [get_property $path slack]
+        remove_buffers [get_cells $chosen]
+        puts [format "hold buffers: %s at %.1f ps setup loses %d of %d on its worst path" \
+            [get_full_name $end] $slack [llength $chosen] [llength $candidates]]
+        incr removed [llength $chosen]
+        incr shed_ends
+    }
+    puts "hold buffers: $removed taken out on the worst paths of $shed_ends ends under $goal ps of setup"
+}
 proc eco_round {round} {
     global setup_margin hold_margin clock_sizes partition inside_early inside_late skew_limit skew_margin window_below
     remove_fillers
@@ -60,8 +111,13 @@ proc eco_round {round} {
     # delays sinks that came out early.
     set window [flat_window $partition $inside_early $inside_late $skew_limit $skew_margin $window_below]
     balance_top_sinks $partition $window BUFx4_ASAP7_75t_L 25 $clock_sizes [expr {$round >= 2 && $round < $::rounds}]
+    shed_hold_buffers $::setup_goal 20 15
+    # The delays are those read on this layout behind the useful-skew buffers, at their
+    # worst: BUFx4 33.0 ps on average and 35.3 at most (9 of them), BUFx2 27.8 and 31.1 (41).
+    # At 25 and 18 ps the window let one register come out 12 ps past its top, and flat
+    # timing read 122.2 ps of skew.
     if {$round >= $::rounds - 1} {
-        delay_critical_captures $::setup_goal [lindex $window 1] {BUFx4_ASAP7_75t_L 25 BUFx2_ASAP7_75t_L 18}
+        delay_critical_captures $::setup_goal [lindex $window 1] {BUFx4_ASAP7_75t_L 36 BUFx2_ASAP7_75t_L 32}
     }
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
     repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
