@@ -116,3 +116,24 @@ own-checks-6,2026-12-23,both,checks,,,,,,,,own checks of release-1 and after it 
 phase-release-1,2026-12-23,phase,signoff,16.6,,8.3,,0,,,signoff --release -j 4 on the build of release-1: SIGNOFF PASS 29 passed
 top-release-1,2026-12-23,top,signoff,4.8,,2.1,,,,,signoff --release -j 4 on the build of release-1: stopped after 109 minutes in drc (112 of 501 windows) and mutants; the 20 checks reported had passed; an open item fails at a release so it cannot pass with the mutants row open
 ci-dry-run-11,2026-12-23,both,ci,,,,,0,,,clean clone of dfdf085 with an empty home: .ci/run exit 0 in 38 minutes beside the release run's power steps; same partition and top DEF files as release-1; equiv-phase equiv-top-routed equiv-top EQUIVALENT; scan 8 of 8; flow checks 10 of 10
+synth-gating-a,2026-12-23,top,synth,,,,,,,,top synthesis at the release-1 inputs: 1722 clock gates for 11513 bits (the false path into the partitions' scan_in pins as committed)
+synth-gating-b,2026-12-23,top,synth,,,,,,,,functional constraints of c2e03cb: 1848 gates for 12389 bits
+synth-gating-c,2026-12-23,top,synth,,,,,,,,without the setup-only false path into the partitions' scan_in pins: 1848 gates for 12389 bits
+synth-gating-d,2026-12-23,top,synth,,,,,,,,as committed plus the old scan_in[7] delay bound: 1722 gates for 11513 bits
+synth-gating-e,2026-12-23,top,synth,,,,,,,,false path only from the scan_in ports to P0's pins: 1848 gates for 12389 bits
+synth-gating-f,2026-12-23,top,synth,,,,,,,,false path only into P1's scan_in pins: 1780 gates for 11914 bits
+synth-gating-g,2026-12-23,top,synth,,,,,,,,false path through the scan_in pins: 1646 gates for 11001 bits
+synth-gating-h,2026-12-23,top,synth,,,,,,,,false paths from the ports to P0 and from the partitions' clock pins to the next scan_in pins: 1660 gates for 11092 bits
+synth-gating-i,2026-12-23,top,synth,,,,,,,,false paths from the ports to P0 and from P0's clock pin to P1: 1798 gates for 12042 bits
+synth-gating-k,2026-12-23,top,synth,,,,,,,,synthesis script takes the exception out after reading the constraints: 1848 gates for 12389 bits; committed as 5d36129 with aaeb32e
+top-gating-1,2026-12-23,top,8_eco,-8.4,-9.2,4.9,,0,87159,,new netlist with the ECO of release-1: worst path in_valid to entry_data[0][60] behind three hold buffers (52 ps) with 76.7 ps of hold slack; whole block 96.01% of flops gated
+top-gating-2,2026-12-23,top,8_eco,7.4,,4.7,,0,,,hold buffers ahead of setup-critical D pins come out as far as their hold slack pays; flat-g2 skew 122.2 ps (fail) to a register behind a useful-skew buffer; sign-off trial stopped when the layout changed
+flat-g2,2026-12-23,top,flat,9.0,,20.1,,,,,flat timing of top-gating-2 at slow: skew 122.2 ps FAIL against 120; insertion 561.6 ps; input ports +2.0 ps
+top-gating-3,2026-12-23,top,8_eco,6.5,,8.5,,0,,,"useful-skew buffers priced at their measured delays (BUFx4 36 ps, BUFx2 32 ps): none had room"
+flat-g3,2026-12-23,top,flat,10.0,,27.0,,,,,flat timing of top-gating-3: skew 118.9 ps; input ports -1.4 ps FAIL (in_valid to entry_data[0][12])
+top-trial-g3,2026-12-23,top,signoff,3.4,,8.4,,,,,"signoff --only slack,electrical,clocks on top-gating-3: slack 39 of 39 and electrical pass; clocks FAIL: 87.4 ps slew at phase_cfg_data[2][0] CLK at TT in both modes"
+top-gating-5,2026-12-23,top,8_eco,10.0,,8.5,,0,,,hold buffers taken off anywhere on the worst path (527 in round 2); a leaf buffer stays where its feeder is over 25 um away
+flat-g5,2026-12-23,top,flat,10.1,,27.0,,,,,"flat timing of top-gating-5: skew 125.2 ps FAIL, latest phase_cfg_addr[3][3] at 564.6 ps behind a gate copy taking 70.7 ps; input ports +3.1 ps"
+top-gating-6,2026-12-23,top,8_eco,10.0,,8.4,,0,,,"a gate whose buffers spread over 40 um gets a copy beside each (4 gates, 18 copies); committed as 03ab08a; top DEF c64184c8"
+flat-g6,2026-12-23,top,flat,10.1,,8.4,,,,,"flat timing of top-gating-6: 14 of 14 at slow and 7 of 7 at fast; insertion 551.1 ps, skew 111.7 ps, input ports +3.5 ps, in_data[247] +42.6 ps"
+top-trial-g6,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --only slack,electrical,clocks on top-gating-6: all pass; port skew 26.3 ps, clock slew 50.0 ps"
