@@ -51,8 +51,15 @@ def read_load(load, partition_folder, top_folder, activity_path, arguments):
                           f" {arguments.mode}, corner {arguments.corner}")
         if run["period"] is None or run["period"] != top["period"]:
             raise Refused(f"{run['folder']} names no period of clk, or another than the other level's")
-    if (partition["start"], partition["end"]) != (top["start"], top["end"]):
-        raise Refused(f"the {load}-load runs of the two levels count different windows")
+    # Both levels run the same bench test, and the window runs between the same output bands.
+    # The top's run simulates its netlist around the partitions' RTL, the partition's run the
+    # RTL top around the partitions' netlists; a band may land one core cycle apart between
+    # them, but no more.
+    shift = max(abs(partition["start_figure"] - top["start_figure"]), abs(partition["end_figure"] - top["end_figure"]))
+    if shift > top["period"] + 0.5e-3:
+        raise Refused(f"the {load}-load runs of the two levels count different windows"
+                      f" ({partition['start_figure']:.3f} to {partition['end_figure']:.3f} ns and"
+                      f" {top['start_figure']:.3f} to {top['end_figure']:.3f} ns, more than one core cycle apart)")
     partition["parts"], partition["counts"] = read_instances(partition, arguments.macro)
     top["parts"], top["counts"] = read_instances(top, arguments.macro)
 
@@ -61,13 +68,16 @@ def read_load(load, partition_folder, top_folder, activity_path, arguments):
         raise Refused(f"{activity_path} is the run test={activity['test']}, not {LOAD_RUNS[load]}")
     if abs(activity["period"] - top["period"]) > 1e-6:
         raise Refused(f"{activity_path} runs the core clock at {activity['period']} ns, the power runs at {top['period']} ns")
-    start, end = top["start_figure"], top["end_figure"]
-    for edge, time in (("start", start), ("end", end)):
-        printed = activity["figures"].get(f"{load}_window_{edge}_ns")
-        if printed is None or abs(printed - time) > 0.5e-3:
-            raise Refused(f"{activity_path} has the {load}-load window {edge} at {printed} ns, the power runs at {time} ns")
-    window = window_activity(activity, start, end)
-    return {"partition": partition, "top": top, "activity": activity, "window": window}
+    # the macros are counted in the RTL run's own window, which must be one of the two levels'
+    printed = [activity["figures"].get(f"{load}_window_{edge}_ns") for edge in ("start", "end")]
+    matches = [run for run in (partition, top) if None not in printed
+               and abs(printed[0] - run["start_figure"]) <= 0.5e-3 and abs(printed[1] - run["end_figure"]) <= 0.5e-3]
+    if not matches:
+        raise Refused(f"{activity_path} has the {load}-load window at {printed[0]} to {printed[1]} ns, the power runs at"
+                      f" {partition['start_figure']} to {partition['end_figure']} ns and {top['start_figure']} to"
+                      f" {top['end_figure']} ns")
+    window = window_activity(activity, printed[0], printed[1])
+    return {"partition": partition, "top": top, "activity": activity, "window": window, "shift": shift}
 
 
 def level_rows(loads, arguments):
@@ -168,6 +178,10 @@ def power_text(loads, rows, ratios, arguments):
                          "Output beats, window of run", "Layer and input"], body)
     lines += ["Each window runs between the times that the bench prints as ``LOAD_window_start_ns`` and ``LOAD_window_end_ns``,"
               f" from the clock edge at its start up to the edge at its end, at a core clock of {full['activity']['period']:g} ns.",
+              *[f"At {load} load the partition's run counts {data['partition']['start_figure']:.3f} to"
+                f" {data['partition']['end_figure']:.3f} ns and the top's {data['top']['start_figure']:.3f} to"
+                f" {data['top']['end_figure']:.3f} ns, {data['shift']:.3f} ns apart (the guard allows one core cycle);"
+                f" the macros are counted in the RTL run's window." for load, data in loads.items() if data["shift"] > 0.5e-3],
               "The busy fraction is the share of those edges at which a pass is active (the count behind ``PERF_ACTIVE``),"
               " and the beats are those taken at the input and output streams in the window and in the whole run.", ""]
 

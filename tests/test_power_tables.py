@@ -15,8 +15,8 @@ MACRO_MW = 4.0
 BLOCK_MW = 100.0
 
 
-def write_run(folder, level, load, corner="TT", cells=None):
-    start, end = WINDOWS[load]
+def write_run(folder, level, load, corner="TT", cells=None, shift=0.0):
+    start, end = (edge + shift for edge in WINDOWS[load])
     internal, switching, leakage = cells or CELLS[level][load]
     macros = 12 if level == "deconv_phase" else 28
     blocks = 0 if level == "deconv_phase" else 4
@@ -143,7 +143,22 @@ def test_activity_of_another_window_is_refused(tmp_path):
     log.write_text(log.read_text().replace("FIGURE half_window_start_ns 2000.000", "FIGURE half_window_start_ns 2100.000"))
     code, output = tables(case)
     assert code != 0
-    assert "has the half-load window start at 2100.0 ns, the power runs at 2000.0 ns" in output
+    assert "has the half-load window at 2100.0 to 4000.0 ns, the power runs at 2000.0 to 4000.0 ns" in output
+
+
+def test_levels_one_core_cycle_apart_are_counted(tmp_path):
+    case = make_case(tmp_path, {("gromwell_deconv", "half"): {"shift": -1.0}})
+    code, output = tables(case)
+    assert code == 0, output
+    text = (tmp_path / "out" / "power_tables.rst").read_text()
+    assert "the partition's run counts 2000.000 to 4000.000 ns and the top's 1999.000 to 3999.000 ns, 1.000 ns apart" in text
+
+
+def test_levels_two_core_cycles_apart_are_refused(tmp_path):
+    case = make_case(tmp_path, {("gromwell_deconv", "half"): {"shift": -2.0}})
+    code, output = tables(case)
+    assert code != 0
+    assert "the half-load runs of the two levels count different windows" in output
 
 
 def test_unknown_chip_enable_in_the_window_is_refused(tmp_path):
