@@ -27,16 +27,16 @@ gromwell_deconv,bench_half_window_start_ns,35519.1
 gromwell_deconv,bench_idle_window_end_ns,4615.24
 gromwell_deconv,bench_idle_window_start_ns,2488.24
 gromwell_deconv,bench_pass_cycles_per_channel,1
-gromwell_deconv,cell_area_um2,13040.2
+gromwell_deconv,cell_area_um2,12605.7
 gromwell_deconv,core_area_um2,245076
 gromwell_deconv,die_area_um2,245338
-gromwell_deconv,excepted_endpoints,4821
+gromwell_deconv,excepted_endpoints,4827
 gromwell_deconv,exceptions,16
-gromwell_deconv,hold_slack_ns,0.002075
+gromwell_deconv,hold_slack_ns,0.008316
 gromwell_deconv,max_delays_ns,6.709
 gromwell_deconv,period_ns,0.709
-gromwell_deconv,power_mw,556.152
-gromwell_deconv,setup_slack_ns,0.00478
-gromwell_deconv,synth_cells,42121
-gromwell_deconv,timed_endpoints,68591
-gromwell_deconv,wire_length_um,1.09538e+06
+gromwell_deconv,power_mw,556.514
+gromwell_deconv,setup_slack_ns,0.004468
+gromwell_deconv,synth_cells,41862
+gromwell_deconv,timed_endpoints,68855
+gromwell_deconv,wire_length_um,1.13714e+06
