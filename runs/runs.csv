@@ -137,3 +137,10 @@ flat-g5,2026-12-23,top,flat,10.1,,27.0,,,,,"flat timing of top-gating-5: skew 12
 top-gating-6,2026-12-23,top,8_eco,10.0,,8.4,,0,,,"a gate whose buffers spread over 40 um gets a copy beside each (4 gates, 18 copies); committed as 03ab08a; top DEF c64184c8"
 flat-g6,2026-12-23,top,flat,10.1,,8.4,,,,,"flat timing of top-gating-6: 14 of 14 at slow and 7 of 7 at fast; insertion 551.1 ps, skew 111.7 ps, input ports +3.5 ps, in_data[247] +42.6 ps"
 top-trial-g6,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --only slack,electrical,clocks on top-gating-6: all pass; port skew 26.3 ps, clock slew 50.0 ps"
+release-2,2026-12-23,both,signoff,,,,,,,,"make signoff at a4d7aac from an empty build folder (20:17 to 22:14) beside ci-dry-run-12, phase-release-2 and top-release-2: partition SIGNOFF PASS 29 passed; the top's whole run killed by the kernel's out-of-memory killer at its sdc check (anon-rss 19.2 GB); flow and own checks and the six power runs passed; exit 2 at power-tables, whose guard refused half-load windows one core cycle apart (35519.128 and 35518.419 ns)"
+ci-dry-run-12,2026-12-23,both,ci,,,,,0,,,"clean clone of a4d7aac with an empty home: .ci/run exit 0 in 27 minutes (20:36 to 21:03) beside release-2; 140 passed; same partition and top DEF files (b167c41d and c64184c8); equiv-phase equiv-top-routed equiv-top EQUIVALENT; scan 8 of 8; flow checks 10 of 10"
+phase-release-2,2026-12-23,phase,signoff,16.6,,8.3,,0,61253,24870,"signoff --release -j 4 on the build of release-2 (21:16 to 21:46): SIGNOFF PASS 29 passed"
+top-release-2,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --release -j 4 on the build of release-2 (20:53 to 21:47): stopped in drc and mutants to free memory after the top's run in release-2 was killed; the 25 checks reported had passed"
+top-signoff-8,2026-12-23,top,signoff,4.5,,8.3,,0,41862,245338,"whole top run on the build of release-2 (21:38 to 22:36, 58 minutes at -j 8): SIGNOFF FAIL on record only (cell_area_um2 12606 recorded 13040; excepted_endpoints 4827 recorded 4821; wire_length_um 1.1371e+06 recorded 1.0954e+06) and open mutants 24 of 30; port skew 26.3 ps; clock slew 50.0 ps; ir 1.578% VDD and 1.571% VSS at 556.5 mW; drc on 501 of 2501 windows 0"
+top-record-2,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6 on the build of release-2 (22:45 to 23:11): wrote the same top rows as committed in abc1491"
+release-2-after,2026-12-23,both,checks,,,,,,,,"make -k ir-maps equiv-top check-scan-top check-flat views check-views on the build of release-2: exit 0; flat insertion 551.1 ps skew 111.7 ps input ports +3.5 ps in_data[247] +42.6 ps hold +8.4 ps FF; views 404 and 620 pins, arcs within 0.55 and 1.37 ps"
