@@ -144,3 +144,9 @@ top-release-2,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --release -j 4 on the
 top-signoff-8,2026-12-23,top,signoff,4.5,,8.3,,0,41862,245338,"whole top run on the build of release-2 (21:38 to 22:36, 58 minutes at -j 8): SIGNOFF FAIL on record only (cell_area_um2 12606 recorded 13040; excepted_endpoints 4827 recorded 4821; wire_length_um 1.1371e+06 recorded 1.0954e+06) and open mutants 24 of 30; port skew 26.3 ps; clock slew 50.0 ps; ir 1.578% VDD and 1.571% VSS at 556.5 mW; drc on 501 of 2501 windows 0"
 top-record-2,2026-12-23,top,signoff,4.5,,8.3,,,,,"signoff --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6 on the build of release-2 (22:45 to 23:11): wrote the same top rows as committed in abc1491"
 release-2-after,2026-12-23,both,checks,,,,,,,,"make -k ir-maps equiv-top check-scan-top check-flat views check-views on the build of release-2: exit 0; flat insertion 551.1 ps skew 111.7 ps input ports +3.5 ps in_data[247] +42.6 ps hold +8.4 ps FF; views 404 and 620 pins, arcs within 0.55 and 1.37 ps"
+release-3,2026-12-24,both,signoff,4.5,,8.3,,0,,,"make signoff at abc1491 from an empty build folder at eight threads (22:45 to 01:15, 150 minutes): partition SIGNOFF PASS 29 passed; top SIGNOFF OPEN 29 passed open mutants (tool row); every own check passed; exit 0 (sign-off verdicts: PASS OPEN); DEF sums b167c41d and c64184c8"
+phase-signoff-9,2026-12-23,phase,signoff,16.6,,8.3,,0,61253,24870,"whole partition run within release-3 (16 minutes at -j 8): SIGNOFF PASS 29 passed; every figure equal to the partition run of release-2"
+top-signoff-9,2026-12-24,top,signoff,4.5,,8.3,,0,41862,245338,"whole top run within release-3 (54 minutes at -j 8): SIGNOFF OPEN 29 passed open mutants 24 of 30 (survivors 1 12 16 20 23 24); record 23 of 23 on the renewed record; port skew 26.3 ps; clock slew 50.0 ps; ir 1.578% VDD at clkbuf_leaf_27_clk and 1.571% VSS at 556.5 mW; drc on 501 of 2501 windows 0; every figure equal to top-signoff-8"
+power-runs-3,2026-12-24,both,checks,,,,,,,,"six power runs by load within release-3 (61 minutes at eight cores each): whole block 379.82 / 204.11 / 24.68 mW at full / half / idle (estimate); cells idle 6.7% and half 53.9% of full; macros enabled 48.66 / 24.47 / 0 of 76; drop at 1.25 x 2.522% VDD and 2.697% VSS; half-load windows of the two levels 0.709 ns apart"
+own-checks-7,2026-12-24,both,checks,,,,,,,,"own checks within release-3: flow checks 10 of 10 at both levels (top +3.8 ps setup +8.4 ps hold); equiv-phase equiv-top-routed equiv-top EQUIVALENT; xreset pass; stand-in pass; BIST 76 of 76 and 7 of 7 rounds at both levels; clock gating 96.01% pass; SLVT 19.99%; idle macros 0 of 76; scan 8 of 8 (5872 to 5876 flops; 58.76 us); flat insertion 551.1 ps skew 111.7 ps input ports +3.5 ps in_data[247] +42.6 ps hold +8.4 ps FF; views check pass (arcs within 0.55 and 1.37 ps)"
+top-release-3,2026-12-24,top,signoff,4.5,,8.3,,0,,,"signoff --release -j 6 on the build of release-3 (23:42 to 00:51): SIGNOFF FAIL 29 passed failed mutants (an open item fails at the release bars); drc on 501 of 2501 windows 0"
