@@ -109,17 +109,17 @@ It found nothing wrong with the outline arithmetic, the passage, the channels, t
      - With no top register between ``scan_in[k]`` and P0, the functional mode leaves about 140 ps at SS for up to 290 um of route round P0, after the 285 ps input delay on ``scan_*`` and P0's own 425 ps input budget. A comparable hop read -108 ps in the first layout pass.
      - high
      - In ``func`` every path into a partition's ``scan_in`` pins, from the port and from the partition before, has a setup-only false path. Inside a partition these pins reach only scan inputs, which ``scan_en`` at 0 turns away, and the equivalence of the final netlists to the RTL with ``scan_en`` at 0 proves it. Hold stays checked in ``func``, and ``shift`` times the paths in full.
-     - sign-off slack of the top in both modes at SS, TT and FF (runs top-slack-7 and release-1); ``make equiv-phase`` and ``make equiv-top``; sign-off exceptions
+     - sign-off slack of the top in both modes at SS, TT and FF (runs top-slack-7, release-1 and release-3); ``make equiv-phase`` and ``make equiv-top``; sign-off exceptions
    * - R11
      - ``csr_clk`` reaches its registers about 170 ps before the core clock's mean arrival, so a chain that ends on a register-port register changes ``scan_out[7]`` before the reference of its 0 ps minimum output delay, and the flow repairs hold only in ``func``.
      - medium
      - The register-port registers stand inside chain 7's top segment. Core registers hand over to them directly, they hand back through the lockup latch on ``csr_clk``, and the chain ends on the core register nearest ``scan_out[7]``.
-     - shift hold at SS and FF in sign-off (runs top-slack-7 and release-1); the floorplan check's chain 7 line, with a test that refuses a chain ending on a register-port register; ``make check-scan-top``
+     - shift hold at SS and FF in sign-off (runs top-slack-7, release-1 and release-3); the floorplan check's chain 7 line, with a test that refuses a chain ending on a register-port register; ``make check-scan-top``
    * - R12
      - The smaller partition keeps its power on 2.3% less die and 3.9% less free area, which was expected to take the drop from 0.581% to between 0.594% and 0.604% against the partition's 0.6% share. The worst points were clock leaf buffers in the pin-channel rows.
      - medium
      - The grid was kept. Its M5 straps already run at half the M6 pitch, so each 7.5 um pin channel holds three pairs, and the partition's drop was measured on the new outline before the top was closed again.
-     - partition sign-off ``ir`` on the new outline (run phase-ir-1: 0.44% VDD and 0.59% VSS), whole partition runs phase-signoff-7 and release-1 (0.439% VDD and 0.586% VSS at 104.0 mW); the 0.014 points left stay listed
+     - partition sign-off ``ir`` on the new outline (run phase-ir-1: 0.44% VDD and 0.59% VSS), whole partition runs phase-signoff-7, release-1 and release-3 (0.439% VDD and 0.586% VSS at 104.0 mW); the 0.014 points left stay listed
 
 Mutation survivors
 ------------------
@@ -130,6 +130,7 @@ Mutants that hid a BIST failure or sampled the run height outside ``START`` were
 
 The partition catches 30 of 30 and 18 of 20 (phase-signoff-6).
 The top catches 24 of 30 and 18 of 20 (top-signoff-5), two short of the specification's 85% for all of the logic.
+Every later whole run of the top, on every layout since, drew the same mutants and left the same six survivors, the release runs among them (release-1, top-signoff-8 and release-3, all with the sign-off command at version 1.6d).
 The function checks run alone on the frozen RTL (top-mutants-1) drew the same 50 mutants and gave each the same verdict.
 A copy of the project with one more test in the testbench drew them again, so a change of the bench does not move the draw.
 

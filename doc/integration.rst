@@ -5,7 +5,7 @@ GROMWELL-DECONV is delivered as one hardened block, ``gromwell_deconv``, that ho
 This note gives what the chip needs to place, connect, clock, time, power and test it.
 The port and register behaviour is in the interface document and the internal structure in the specification.
 
-Figures taken from a layout name the run that measured them; all come from the ``make signoff`` run of release 1.0 (release-1), on the layout that ``make`` builds from its commit.
+Figures taken from a layout name the run that measured them; all come from the ``make signoff`` run of release 1.0 (release-3), on the layout that ``make`` builds from its commit.
 The pin table and the die outline are generated from the layout itself (see `Pin table`_).
 
 Outline
@@ -95,7 +95,7 @@ The resets can therefore come from any source and be released in either order.
      - ``csr_ack``
 
 At power-up both resets must be held low with both clocks running.
-The four-state reset check (``make check-xreset``) starts every register unknown, holds both resets for 64 ns (16 ``csr_clk`` cycles) and finds ``in_ready``, ``out_valid``, ``out_last`` and ``csr_ack`` known in every cycle after the release (release-1).
+The four-state reset check (``make check-xreset``) starts every register unknown, holds both resets for 64 ns (16 ``csr_clk`` cycles) and finds ``in_ready``, ``out_valid``, ``out_last`` and ``csr_ack`` known in every cycle after the release (release-3).
 Later, either reset may be applied alone, with the effects given in the interface document (Interface, Resets).
 The bench applies core resets of 1 to 60 core cycles and register-port resets of 2 to 5 register-port cycles in mid-traffic.
 The macros keep their contents through either reset, so weights stay loaded.
@@ -103,7 +103,7 @@ The macros keep their contents through either reset, so weights stay loaded.
 In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly.
 
 Clock insertion
-   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (544.1 ps in ``make check-flat``, release-1).
+   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (551.1 ps in ``make check-flat``, release-3).
    The chip's tree should balance the block's ``clk`` pin against the mean arrival at the port registers below.
 
 Jitter
@@ -161,9 +161,9 @@ Budgets count from the mean clock arrival at the block's port registers of the p
 An input may take up to the maximum after that edge to reach its pin and must not change before it.
 An output budget is what the chip takes from the pin to its capturing register, setup included, and a minimum of 0 means the chip's path needs no delay for hold.
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
-The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (31.4 ps and 5.8 ps at SS, release-1).
+The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (26.3 ps and 6.6 ps at SS, release-3).
 
-.. list-table:: Mean clock arrival at the port registers (release-1)
+.. list-table:: Mean clock arrival at the port registers (release-3)
    :header-rows: 1
 
    * - Clock
@@ -171,13 +171,13 @@ The port registers lie within 5% of the period of their mean arrival, the sign-o
      - TT
      - FF
    * - ``clk``
-     - 477.2 ps
-     - 353.1 ps
-     - 283.2 ps
+     - 482.9 ps
+     - 358.6 ps
+     - 288.3 ps
    * - ``csr_clk``
-     - 273.4 ps
-     - 209.5 ps
-     - 172.4 ps
+     - 262.7 ps
+     - 199.1 ps
+     - 162.5 ps
 
 Power
 -----
@@ -194,7 +194,7 @@ A package with smaller pads, or with fewer vias from a pad to its straps, gives 
 A site with no whole M9 strap of its net under the pad inside the die carries no bump, which leaves the cut-out quarter free.
 
 The power-grid stage writes the feed points of every bump to ``build/top/power_sources.toml``, and the sign-off configuration of the top lists the same points as its power sources.
-The power-grid stage placed 72 bumps with 540 feed points on each net (``make top``, power-grid stage, release-1).
+The power-grid stage placed 72 bumps with 540 feed points on each net (``make top``, power-grid stage, release-3).
 The supply pins in the pin table are the ends of the M8 straps and of a few rails at the die edge, and the block is fed through the bumps only.
 
 .. list-table:: Power and static drop at full load (estimates)
@@ -204,24 +204,24 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - Figure
      - Run
    * - block power, ``test=workload``, TT
-     - 556.2 mW, of which 526.0 mW in the macros and the four partitions
-     - release-1
+     - 556.5 mW, of which 526.0 mW in the macros and the four partitions
+     - release-3
    * - drop inside a partition
      - 0.439% VDD, 0.586% VSS
-     - release-1
+     - release-3
    * - drop from the bumps to the partition pins and top cells
-     - 1.272% VDD, 1.571% VSS
-     - release-1
+     - 1.578% VDD, 1.571% VSS
+     - release-3
    * - drop at 1.25 times full load
-     - 2.139% VDD, 2.696% VSS
-     - ``make check-power``, release-1
+     - 2.522% VDD, 2.697% VSS
+     - ``make check-power``, release-3
 
-Power by load, with the activity behind each figure, is in the record Release 1.0: the whole sign-off run from a clean checkout (Power by load): for the whole block, standard cells and macros, 379.5 mW at full load, 204.8 mW at half load and 26.7 mW at idle (release-1, estimates).
+Power by load, with the activity behind each figure, is in the record Release 1.0: the whole sign-off run at the restored clock gates (Power by load): for the whole block, standard cells and macros, 379.8 mW at full load, 204.1 mW at half load and 24.7 mW at idle (release-3, estimates).
 The drop maps of both levels are drawn with that record, among the documents' images.
 
 The specification limits the static drop at 1.25 times full load to 3% per rail, from the bumps to the cells.
 The analysis holds every feed point at the ideal rail, so all drop ahead of the bumps (package, bumps and their vias to M9) is the chip's.
-The block leaves 0.861% (6.0 mV) on VDD and 0.304% (2.1 mV) on VSS of that limit for the chip's share at 1.25 times full load (release-1).
+The block leaves 0.478% (3.3 mV) on VDD and 0.303% (2.1 mV) on VSS of that limit for the chip's share at 1.25 times full load (release-3).
 These figures are estimates, since the macro's Liberty view is typical only and the analysis gives every macro one power figure, so the 0.1 mW of a disabled macro is not modelled.
 
 Test
@@ -232,7 +232,7 @@ Every register but the synchronizer stages is a scan flop (``SDFHx1``, with an i
 Eight chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn, then through the top's own flops of chain ``k``, to ``scan_out[k]``.
 The top segment of chain 7 holds the register-port flops on ``csr_clk``, which hand over to core flops through a lockup latch on ``csr_clk``, and it ends on a core flop.
 
-.. list-table:: Chain lengths (``make check-scan-top``, release-1)
+.. list-table:: Chain lengths (``make check-scan-top``, release-3)
    :header-rows: 1
 
    * - Chains
@@ -254,16 +254,16 @@ The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges
 Shift procedure
    1. With both clocks stopped, hold ``rst_n`` and ``csr_rst_n`` high and set ``test_mode`` and ``scan_en`` to 1.
    2. Drive ``clk`` and ``csr_clk`` from one tester clock of at most 100 MHz, in phase.
-   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.76 us at 100 MHz for 5,876 flops, release-1).
+   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.76 us at 100 MHz for 5,876 flops, release-3).
    4. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The shift has been simulated on the final top netlist through all eight chains (8 of 8, release-1).
+The shift has been simulated on the final top netlist through all eight chains (8 of 8, release-3).
 No test patterns are delivered with the block, and no capture mode is timed.
 In particular, the reset pins' direct path in ``test_mode`` is timed in neither mode, so both resets must stay high during shift and capture.
 
 Memory BIST
    One March C- engine in each partition and one in the top test all 76 macros in parallel at the core clock, with backgrounds of all zeros and all ones.
-   It takes at least 2,560 core cycles (10 operations on each of 256 words), and the bench saw ``BIST_DONE`` within 2,663 cycles of starting the register write that set ``BIST_START`` (``test=bist``, release-1).
+   It takes at least 2,560 core cycles (10 operations on each of 256 words), and the bench saw ``BIST_DONE`` within 2,663 cycles of starting the register write that set ``BIST_START`` (``test=bist``, release-3).
    BIST overwrites the weights and both buffers, so the next run must load its weights again.
 
 To run BIST through the register port:
@@ -329,7 +329,7 @@ Known limits
 ------------
 
 A limit that a sign-off check reports has a row in the sign-off pending list (``signoff/pending``), named here by its key.
-The first row is the only one that the whole sign-off run of release 1.0 leaves open (release-1).
+The first row is the only one that the whole sign-off run of release 1.0 leaves open (release-3).
 
 .. list-table::
    :header-rows: 1
