@@ -291,6 +291,8 @@ The commits after it change the power tables' guard and its tests (which ``make 
    10 passed, 0 failed                                          (flow checks)
    exit 0
 
+A second dry run, of ``aff5a1f`` (this release commit with its records), ran alone on the machine from 01:24 to 01:42 and ended with exit 0 after 18 minutes, with 142 tests passed, the same DEF files, all three equivalence proofs, scan 8 of 8 and the flow checks 10 of 10 at both levels (ci-dry-run-13).
+
 What failed or went unchecked
 -----------------------------
 

@@ -150,3 +150,4 @@ top-signoff-9,2026-12-24,top,signoff,4.5,,8.3,,0,41862,245338,"whole top run wit
 power-runs-3,2026-12-24,both,checks,,,,,,,,"six power runs by load within release-3 (61 minutes at eight cores each): whole block 379.82 / 204.11 / 24.68 mW at full / half / idle (estimate); cells idle 6.7% and half 53.9% of full; macros enabled 48.66 / 24.47 / 0 of 76; drop at 1.25 x 2.522% VDD and 2.697% VSS; half-load windows of the two levels 0.709 ns apart"
 own-checks-7,2026-12-24,both,checks,,,,,,,,"own checks within release-3: flow checks 10 of 10 at both levels (top +3.8 ps setup +8.4 ps hold); equiv-phase equiv-top-routed equiv-top EQUIVALENT; xreset pass; stand-in pass; BIST 76 of 76 and 7 of 7 rounds at both levels; clock gating 96.01% pass; SLVT 19.99%; idle macros 0 of 76; scan 8 of 8 (5872 to 5876 flops; 58.76 us); flat insertion 551.1 ps skew 111.7 ps input ports +3.5 ps in_data[247] +42.6 ps hold +8.4 ps FF; views check pass (arcs within 0.55 and 1.37 ps)"
 top-release-3,2026-12-24,top,signoff,4.5,,8.3,,0,,,"signoff --release -j 6 on the build of release-3 (23:42 to 00:51): SIGNOFF FAIL 29 passed failed mutants (an open item fails at the release bars); drc on 501 of 2501 windows 0"
+ci-dry-run-13,2026-12-24,both,ci,,,,,0,,,"clean clone of aff5a1f with an empty home: .ci/run exit 0 in 18 minutes (01:24 to 01:42), alone on the machine; 142 passed; same partition and top DEF files (b167c41d and c64184c8); equiv-phase equiv-top-routed equiv-top EQUIVALENT; scan 8 of 8; flow checks 10 of 10 at both levels"

@@ -75,7 +75,7 @@ Closed:
 - Scan shift through all eight chains and memory BIST of all 76 macros on the final netlists.
 - The hand-off views of both levels and their check (`make views check-views`), and the pin table generated from the final DEF (`make pin-table`).
 - Own checks, each seen to fail on a bad input; all pass on release 1.0.
-- CI: a dry run of `.ci/run` on a clean clone of `a4d7aac` with an empty home folder ended with exit 0 in 27 minutes, beside the partition's and the top's sign-off runs (ci-dry-run-12); later commits change the power tables' window guard (with its tests), the sign-off record and documents.
+- CI: a dry run of `.ci/run` on a clean clone of `aff5a1f`, the release commit with its records, with an empty home folder ended with exit 0 in 18 minutes and rebuilt the release's partition and top DEF files (ci-dry-run-13); the dry run of `a4d7aac` had ended with exit 0 in 27 minutes beside the attempt's sign-off runs (ci-dry-run-12).
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The top's mutation draw catches 24 of 30 against 26 (release-3, the same six survivors as every earlier draw). The sign-off's prover cannot model the RTL's arrays and tries no survivor, one survivor is not carried into its mutated netlist (the own stand-in check catches it), and one shows at no port from the all-ones start that the check gives every mutant (the bench catches it from zeros or a random start in 11 of 12 runs). The pending row quotes the sign-off's lines for each.
