@@ -15,7 +15,7 @@ The picture is the placed top of release 1.0, drawn by `make picture-top`; the [
 All figures below come from one `make signoff` at that commit, in a checkout with no local changes and an empty build folder, at eight threads (run release-3, record [Release 1.0: the whole sign-off run at the restored clock gates](runs/release-3.rst)); later commits change records, pictures and documents only.
 The first release run, of `dfdf085` (release-1), stopped at the clock-gating check; its cause is removed (Eighth pass: the clock gates of the top restored), and that record stays as it was written.
 
-- The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (release-3), and SIGNOFF PASS with the release bars too (`signoff run --release`, phase-release-2).
+- The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (release-3), and SIGNOFF PASS with the release bars too (`signoff run --release`, phase-release-2, on the first attempt's build, whose partition DEF is the same file).
 - The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 29 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on the single row of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output. The project's stand-in check for it passes. Every other check passes, timing, DRC, LVS, IR, clocks and the goals on the 62% outline among them.
 - Every own check passes: equivalence of the final netlists to the RTL, scan shift, four-state reset, memory BIST on the final netlists, clock gating (96.01% of the whole block's flops), flat timing across the hierarchy, power ratios, IR at 1.25 times full load, SLVT share, idle macros and the hand-off views.
 
