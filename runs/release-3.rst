@@ -1,7 +1,7 @@
 Release 1.0: the whole sign-off run at the restored clock gates
 ===============================================================
 
-``make signoff NUM_THREADS=8 POWER_CORES=8`` ran once at commit ``abc1491``, in a checkout with no local changes (``git status`` empty) and an empty build folder, on this machine at eight threads (release-3). Beside it ran the sign-off's record run on the attempt's build (top-record-2) during its first 26 minutes, and the top's release-bar run on its own build (top-release-3) from 23:42, during the last 19 minutes of the top's sign-off run and the power runs; memory stayed under 30 GB.
+``make signoff NUM_THREADS=8 POWER_CORES=8`` ran once at commit ``abc1491``, in a checkout with no local changes (``git status`` empty) and an empty build folder, on this machine at eight threads (release-3). Beside it ran the sign-off's record run on the attempt's build (top-record-2) during its first 26 minutes, and the top's release-bar run on its own build (top-release-3) from 23:42, during the last 19 minutes of the top's sign-off run and the power runs; a watchdog that would have stopped the release-bar run below 4 GB of available memory never fired, and the highest reading taken was 28 GB in use.
 It built both levels from the RTL, ran the whole sign-off command (version 1.6d) on each level at eight cores, then the flow checks, the own checks, the six power runs by load at eight cores each, the power tables and drop maps, the scan shift of the top, flat timing and the hand-off views.
 Runs: release-3, with its parts phase-signoff-9, top-signoff-9, power-runs-3 and own-checks-7; before it the attempt release-2 at ``a4d7aac`` with top-signoff-8, top-record-2, phase-release-2, top-release-2 and ci-dry-run-12; after it the release-bar run top-release-3 (runs.csv).
 Power, drop and the paths through the SRAM macros rest on the macro's typical-only Liberty view and are estimates.
