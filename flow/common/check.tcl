@@ -136,18 +136,41 @@ if {$routed} {
     result route_drc [expr {$violations == 0 || [pending route_drc]}] "$violations violations"
 }
 
-# Negative slack passes only where signoff/pending lists it.
-foreach side {max min} name {setup_slack hold_slack} {
-    set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-    set listed [pending $name]
-    result $name [expr {$slack >= 0 || $listed}] \
-        [format "worst %.1f ps%s" $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+# Negative slack passes only where signoff/pending lists it. Recovery and removal count
+# as setup and hold.
+proc judge_slack {prefix} {
+    foreach side {max min} name {setup_slack hold_slack} {
+        set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        set listed [pending $prefix$name]
+        result $prefix$name [expr {$slack >= 0 || $listed}] \
+            [format "worst %.1f ps%s" $slack [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
+    }
 }
+set sta_recovery_removal_checks_enabled 1
+judge_slack ""
 
-# constraints of the shift mode, on the same layout
+# The first new mode takes the place of the functional one and drops all its constraints,
+# so the shift constraints are timed alone. The layout, its parasitics and the corners
+# stay loaded. Before routing, the placement estimates are then read ahead of the shift
+# constraints, so their port budgets may count from another register than a fresh load's.
+set_mode shift
+set scenes [lmap scene [sta::scenes] { $scene name }]
 set unmatched {}
 read_sdc $::env(SHIFT_SDC)
 result shift_constraints_match [expr {![llength $unmatched]}] [join $unmatched "; "]
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+
+# shift slack, only once the functional mode is gone
+set modes [llength [get_modes]]
+if {$modes == 1 && [lsort $scenes] eq [lsort $::env(CORNERS)]} {
+    judge_slack shift_
+} else {
+    foreach name {shift_setup_slack shift_hold_slack} {
+        result $name 0 "not timed: $modes modes, scenes $scenes"
+    }
+}
 
 # summary
 set passed 0
