@@ -73,19 +73,23 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports csr_rst_n]
 set_false_path -hold -from [get_ports csr_rst_n]
 
 # clock crossings
-# The forwarded request enters the core through a two-flop synchronizer, bounded to one
-# core period.
+# The forwarded request enters the core through a two-flop synchronizer, and the
+# synchronized register-port reset clears the crossing's core side through a reset
+# synchronizer, both bounded to one core period.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
-# The held address, write flag and data load only while the port is idle and a request
-# is taken only after an idle cycle, so they are stable two register-port cycles (8 ns)
-# before the forwarded request rises, and the core takes them two synchronizer stages
-# later. Their bound is half a register-port period, well inside that lead; they run from
-# the register-port pins on the left edge to the core side of the port.
+# The held address, write flag and data load in every idle cycle and last at the edge
+# that leaves idle, so they are stable one register-port cycle (4 ns) before the
+# forwarded request rises, until the port is idle again after the core has taken them.
+# Their bound of half a register-port period lies inside that lead, so they have settled
+# at the core's registers before the request can be seen there, and the core takes them
+# two synchronizer stages later. They run from the register-port pins on the left edge
+# to the core side of the port.
 set_max_delay 2000 -ignore_clock_latency -from [get_pins {u_csr_port.held_*/CLK}] -to [get_clocks clk]
 # no hold check on that asynchronous crossing
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
-# The completion returns through a two-flop synchronizer, and the read word is held in
-# the core until it has been seen, so these paths are bounded to one core period too.
+# The completion and the core side's reset return through synchronizers, and the read
+# word is held in the core until the next access, which comes only after it has been
+# taken, so these paths are bounded to one core period too.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
 # no hold check on the returning crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]

@@ -10,6 +10,7 @@ module csr_port (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        access_hold,
   output logic        reg_access,
   output logic        reg_write,
   output logic [11:0] reg_addr,
@@ -28,7 +29,6 @@ module csr_port (
   port_state_t state;
   logic        idle_before;
   logic        request_seen;
-  logic [1:0]  quiet_count;
   logic        forward_request;
   logic        acknowledge;
   logic        held_write;
@@ -37,9 +37,11 @@ module csr_port (
   logic        completion;
   logic        completion_sync;
   logic        core_running;
+  logic        port_running;
+  logic        crossing_rst_n;
   logic        request_core;
-  logic        request_core_seen;
-  logic        request_rise;
+  logic        request_taken;
+  logic        request_take;
   logic        access_done;
   logic [31:0] read_hold;
 
@@ -52,25 +54,19 @@ module csr_port (
       request_seen <= csr_req;
   end
 
-  // the state leaves reset in RELEASE, because a completion raised before the
-  // reset may still be on its way back
+  // forward_request falls with the acknowledge, and no new request is taken until
+  // the core's completion of the last one has fallen and its side is out of reset,
+  // so every completion answers the request in flight
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n_sync) begin
       state <= RELEASE;
-      quiet_count <= 2'd0;
       forward_request <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       case (state)
         RELEASE: begin
-          if (completion_sync) begin
-            quiet_count <= 2'd0;
-          end else if (quiet_count == 2'd3) begin
-            quiet_count <= 2'd0;
+          if (core_running && !completion_sync)
             state <= IDLE;
-          end else begin
-            quiet_count <= quiet_count + 2'd1;
-          end
         end
         IDLE: begin
           if (request_seen && idle_before)
@@ -83,13 +79,13 @@ module csr_port (
         REQUEST: begin
           if (completion_sync && core_running) begin
             acknowledge <= 1'b1;
+            forward_request <= 1'b0;
             state <= ACKNOWLEDGE;
           end
         end
         ACKNOWLEDGE: begin
           if (!request_seen) begin
             acknowledge <= 1'b0;
-            forward_request <= 1'b0;
             state <= RELEASE;
           end
         end
@@ -101,8 +97,8 @@ module csr_port (
   end
 
   // held fields, a qualified crossing into the core
-  // they load in every idle cycle and a request is taken only after an idle
-  // edge, so they are stable two cycles before forward_request rises
+  // they load in every idle cycle, so they are stable from one csr_clk cycle before
+  // forward_request rises until the port is idle again, after the core has taken them
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n_sync)
       idle_before <= 1'b0;
@@ -127,12 +123,22 @@ module csr_port (
 
   assign csr_ack = acknowledge & csr_rst_n_sync;
 
-  // core reset seen in csr_clk, asserted at once so that a completion still in
-  // its synchronizer cannot acknowledge a write that the reset has undone
-  // the request stays high and the core performs the access again
+  // the core side of the crossing is reset by either reset, so a request cut short
+  // by a register-port reset is dropped from its synchronizer instead of performed later
+  reset_sync u_port_running_sync (
+    .clk        (clk),
+    .rst_n      (csr_rst_n_sync),
+    .test_mode  (test_mode),
+    .rst_n_sync (port_running)
+  );
+
+  assign crossing_rst_n = core_rst_n & port_running;
+
+  // the core side's reset seen in csr_clk, asserted at once so that a completion still
+  // in its synchronizer cannot acknowledge a write that the reset has undone
   reset_sync u_core_running_sync (
     .clk        (csr_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (crossing_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_running)
   );
@@ -148,33 +154,33 @@ module csr_port (
 
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (forward_request),
     .q     (request_core)
   );
 
-  assign request_rise = request_core & ~request_core_seen;
-
-  // a core reset clears request_core_seen, so a request still high after the
-  // reset is performed again
+  // a request still high after a core reset was not acknowledged, so it is performed;
+  // no access is taken while the register file holds the port
   // the register file registers the read word in the access cycle, so the completion
   // and the read hold follow one cycle after the access
+  assign request_take = request_core & ~request_taken & ~access_hold;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      request_core_seen <= 1'b0;
+    if (!crossing_rst_n) begin
+      request_taken <= 1'b0;
       reg_access <= 1'b0;
       access_done <= 1'b0;
       completion <= 1'b0;
     end else begin
-      request_core_seen <= request_core;
-      reg_access <= request_rise;
+      request_taken <= request_core & (request_taken | ~access_hold);
+      reg_access <= request_take;
       access_done <= reg_access;
       completion <= access_done | (completion & request_core);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_rise) begin
+    if (request_take) begin
       reg_write <= held_write;
       reg_addr <= held_addr;
       reg_wdata <= held_wdata;

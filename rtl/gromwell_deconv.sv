@@ -22,8 +22,15 @@ module gromwell_deconv (
   output logic [7:0]   scan_out
 );
 
+  localparam int DRAIN_CYCLES = 12;
+
   logic          core_rst_n;
+  logic          reset_sync_n;
+  logic          weight_rst_n;
+  logic [DRAIN_CYCLES-1:0] drain_delay;
+  logic          drain_clear;
   logic          csr_rst_n_sync;
+  logic          access_hold;
 
   logic          reg_access;
   logic          reg_write;
@@ -95,8 +102,21 @@ module gromwell_deconv (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (reset_sync_n)
   );
+
+  // the input path and the partitions take the core reset DRAIN_CYCLES later, so
+  // that every weight beat accepted before it reaches its macros; the rest of the
+  // core is held in reset from the pin until the delay line is clear again
+  // drain_clear is high exactly when every stage of the delay line is, so that the
+  // core reset's wide tree starts at a register
+  always_ff @(posedge clk) begin
+    drain_delay <= {drain_delay[DRAIN_CYCLES-2:0], reset_sync_n};
+    drain_clear <= &{drain_delay[DRAIN_CYCLES-2:0], reset_sync_n};
+  end
+
+  assign weight_rst_n = test_mode ? reset_sync_n : drain_delay[DRAIN_CYCLES-1];
+  assign core_rst_n = reset_sync_n & (test_mode | drain_clear);
 
   reset_sync u_csr_reset_sync (
     .clk        (csr_clk),
@@ -119,6 +139,7 @@ module gromwell_deconv (
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
+    .access_hold    (access_hold),
     .reg_access     (reg_access),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -148,20 +169,26 @@ module gromwell_deconv (
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),
-    .bist_start       (bist_start)
+    .bist_start       (bist_start),
+    .access_hold      (access_hold)
   );
 
   // one copy a partition of reset, parameter writes and BIST start, so that
   // each copy can be placed next to its partition
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!weight_rst_n)
       phase_rst_n <= '0;
+    else
+      phase_rst_n <= '1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       phase_cfg_valid <= '0;
       phase_bist_start <= '0;
       top_bist_start <= 1'b0;
     end else begin
-      phase_rst_n <= '1;
       phase_cfg_valid <= {4{cfg_valid}};
       phase_bist_start <= {4{bist_start}};
       top_bist_start <= bist_start;
@@ -193,7 +220,8 @@ module gromwell_deconv (
 
   input_path u_input_path (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (weight_rst_n),
+    .stream_rst_n     (core_rst_n),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_ready         (in_ready),

@@ -1,6 +1,7 @@
 module input_path (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic stream_rst_n,
   input  logic scan_en,
   input  logic in_valid,
   output logic in_ready,
@@ -70,6 +71,7 @@ module input_path (
   line_buffer u_line_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .stream_rst_n(stream_rst_n),
     .test_enable(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),

@@ -1,6 +1,7 @@
 module line_buffer (
   input  logic clk,
   input  logic rst_n,
+  input  logic stream_rst_n,
   input  logic test_enable,
 
   input  logic in_valid,
@@ -37,6 +38,7 @@ module line_buffer (
   logic [1:0] entry_clk;
   logic [1:0] entry_weight;
   logic [1:0] entry_load;
+  logic [1:0] entry_open;
   logic shift_up;
   logic beat_weight;
   logic [1:0] count;
@@ -71,7 +73,7 @@ module line_buffer (
   logic [63:0] macro_rdata [12];
 
   assign accept = in_valid & in_ready;
-  assign in_ready = ready_q & rst_n;
+  assign in_ready = ready_q & stream_rst_n;
   assign head_valid = count != 2'd0;
   assign head_weight = head_valid & entry_weight[0];
   assign head_pixel = head_valid & ~entry_weight[0];
@@ -86,18 +88,22 @@ module line_buffer (
   assign entry_load[1] = accept & (count == 2'd1) & ~pop;
   assign beat_weight = weights_left != 11'd0;
 
-  // each entry loads behind a gate of its own; the enable comes from in_valid, which
-  // synthesis takes as too late for a gate that it would infer
+  // each entry loads behind a gate of its own, open whenever the entry could load; the
+  // gate's enable leaves out in_valid, which arrives too late for a gate early in the
+  // clock tree, and the entry's own enable still waits for it
+  assign entry_open[0] = shift_up | (ready_q & ((count == 2'd0) | pop));
+  assign entry_open[1] = ready_q & (count == 2'd1) & ~pop;
+
   clock_gate u_entry_gate0 (
     .clk         (clk),
-    .enable      (entry_load[0] | ~rst_n),
+    .enable      (entry_open[0] | ~stream_rst_n),
     .test_enable (test_enable),
     .gated_clk   (entry_clk[0])
   );
 
   clock_gate u_entry_gate1 (
     .clk         (clk),
-    .enable      (entry_load[1] | ~rst_n),
+    .enable      (entry_open[1] | ~stream_rst_n),
     .test_enable (test_enable),
     .gated_clk   (entry_clk[1])
   );

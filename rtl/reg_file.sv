@@ -20,7 +20,8 @@ module reg_file (
   output logic        cfg_valid,
   output logic [4:0]  cfg_addr,
   output logic [53:0] cfg_data,
-  output logic        bist_start
+  output logic        bist_start,
+  output logic        access_hold
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4744_0001;
@@ -216,8 +217,8 @@ module reg_file (
   end
 
   // parameter words, one a cycle after run_start
-  // BIAS and QUANT are read live instead of copied at START, which is the same
-  // because the next register access reaches the core long after the 17 words
+  // BIAS and QUANT are read from the registers themselves, so the register port
+  // takes no access from the CTRL write until the last word is out
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cfg_running <= 1'b0;
@@ -230,6 +231,8 @@ module reg_file (
       cfg_index <= cfg_index + 5'd1;
     end
   end
+
+  assign access_hold = ctrl_write | cfg_running;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)

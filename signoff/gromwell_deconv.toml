@@ -38,13 +38,13 @@ reason = "the forwarded request enters clk and the completion returns to csr_clk
 scheme = "qualified"
 from = ["u_csr_port.held_write", "u_csr_port.held_addr", "u_csr_port.held_wdata"]
 to = ["u_csr_port.reg_write", "u_csr_port.reg_addr", "u_csr_port.reg_wdata"]
-reason = "held from two csr_clk cycles before the forwarded request rises, and taken in clk on the rising edge of the synchronized request"
+reason = "loaded in every idle csr_clk cycle and last at the edge that leaves idle, so held from one csr_clk cycle (4 ns) before the forwarded request rises until the port is idle again; bounded to 2000 ps, inside that lead, and taken in clk at the edge after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.read_hold"]
 to = ["u_csr_port.csr_rdata"]
-reason = "held in the core from the access until the request falls, and taken in csr_clk under the synchronized completion"
+reason = "held in the core from the access until the next access, which the port forwards only after its completion has fallen, and taken in csr_clk under the synchronized completion"
 
 # resets
 [[crossing]]
@@ -63,10 +63,17 @@ reason = "the register-port reset releases through reset_sync in csr_clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.second_stage"]
+from = ["u_core_reset_sync.second_stage", "drain_clear", "u_csr_port.u_port_running_sync.second_stage"]
 to = ["u_csr_port.u_core_running_sync.first_stage", "u_csr_port.u_core_running_sync.second_stage"]
 modes = ["func"]
-reason = "the synchronized core reset clears the register port's core-running synchronizer in csr_clk"
+reason = "the reset of the crossing's core side, the synchronized core reset held until the drain delay line is clear and the register-port reset seen in clk, clears the register port's core-running synchronizer in csr_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_csr_reset_sync.second_stage"]
+to = ["u_csr_port.u_port_running_sync.first_stage", "u_csr_port.u_port_running_sync.second_stage"]
+modes = ["func"]
+reason = "the synchronized register-port reset clears the crossing's core side through reset_sync in clk, so a request that it cuts short is dropped from the core's synchronizer"
 
 [[crossing]]
 scheme = "other"
