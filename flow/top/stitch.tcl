@@ -64,6 +64,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set ends [concat $heads $tails]
 
+# The last flop of a chain drives its scan_out port in both modes, and the functional
+# mode gives that port an output budget. Left free, a tail that is also a register-port
+# address flop moved 170 um towards the register file after this placement, and its
+# wire to scan_out[7] missed setup by 8.7 ps; so each tail is held in a small region
+# beside its port, clear of the macros and partitions.
+set tail_side [expr {round(8.0 * $dbu)}]
+set core [$block getCoreArea]
+set held_tails 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    lassign [centre [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+    set x_min [expr {max([$core xMin], min($port_x - $tail_side / 2, [$core xMax] - $tail_side))}]
+    set y_min [expr {max([$core yMin], min($port_y - $tail_side / 2, [$core yMax] - $tail_side))}]
+    set x_max [expr {$x_min + $tail_side}]
+    set y_max [expr {$y_min + $tail_side}]
+    set clear 1
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x_min < [$box xMax] && [$box xMin] < $x_max && $y_min < [$box yMax] && [$box yMin] < $y_max} {
+            set clear 0
+        }
+    }
+    if {!$clear} {
+        puts "stitch: no room beside scan_out\[$chain\] for its tail"
+        continue
+    }
+    set name "tail_region_$chain"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+    [odb::dbGroup_create $region $name] addInst [lindex $tails $chain]
+    incr held_tails
+}
+puts "stitch: $held_tails chain tails held beside their ports"
+
 # register-port flops and core flops, each in a serpentine over bands of the die
 set port_order {}
 set core_order {}
