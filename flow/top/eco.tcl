@@ -10,13 +10,38 @@ set hold_margin 3
 # +1.8 ps), so registers still under this after the repairs get useful skew.
 set setup_goal 10
 
-# The routed database with its extracted parasitics, at both corners.
-load_stage $::env(RESULTS)/7_route.odb 1
-set_propagated_clock [all_clocks]
+# The routed database with its extracted parasitics, at both corners. The parasitics
+# come ahead of the constraints, as sign-off reads them, since the port budgets count
+# from the register nearest the mean clock arrival; read the other way round, the repair
+# left out_ready 10 ps short of what it reported, and sign-off read -0.5 ps.
+read_db $::env(RESULTS)/7_route.odb
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS)/7_route.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Every output pin is driven by a buffer of its own. The repairs can leave logic on a pin
+# (out_valid came straight from its reset gate), which sign-off refuses.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver ne "" && ![string match BUF* [$driver getName]] && ![$driver isBlock]} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name [string map {[ _ ] _} [$port getName]]_port
+        incr port_buffers
+    }
+}
+puts "eco: $port_buffers output pins given a buffer"
 
 # Setup and then hold repair on the routed paths. The last misses sit behind hold
 # buffers in front of macro pins, so each repair keeps the other's margin. Detailed
