@@ -19,10 +19,14 @@ SETUP_WORDS = 40
 WEIGHT_CUTS = [95, 55, 41, 13]
 WEIGHT_CUT_SEED = 15
 
+# loads of a second kernel cut by a core reset after n beats, rising to a complete load (C = 2, K = 4)
+DRAIN_CUTS = [4, 11, 15, 17, 24]
+DRAIN_SEED = 16
+
 CASE_NAMES = ["workload", "half", "idle", "stall_wide", "stall_narrow", "odd_k16", "odd_k5", "odd_small",
               "stripes_left", "stripes_right", "stripes_wide", "reset_core_cut", "reset_core_after",
               "reset_csr", "bist_after", "bist_reload", "weight_full", "weight_cut_0", "weight_cut_1",
-              "weight_cut_2", "weight_cut_3", "weight_mixed"]
+              "weight_cut_2", "weight_cut_3", "weight_mixed", "weight_drain"]
 
 
 # stimulus
@@ -100,13 +104,14 @@ def setup_words(layer, height, load_weights, input_count, output_count, height_r
     return words
 
 
-def write_files(name, rng, layer, height, load_weights, beats, expected, height_register=None):
+def write_files(name, rng, layer, height, load_weights, beats, expected, height_register=None, counts=None):
     # registers of channels at and above K get values too, which must not matter
     bias = [int(b) & 0xFFFFFFFF for b in layer.bias] + [int(b) & 0xFFFFFFFF for b in rng.integers(-2**31, 2**31, 16 - layer.out_channels)]
     quant = [int(s) | (int(n) << 16) for s, n in zip(layer.scale, layer.shift)]
     quant += [int(word) for word in rng.integers(0, 2**22, 16 - layer.out_channels)]
 
-    setup = setup_words(layer, height, load_weights, len(beats), len(expected), height_register)
+    input_count, output_count = counts or (len(beats), len(expected))
+    setup = setup_words(layer, height, load_weights, input_count, output_count, height_register)
     setup += bias + quant
     assert len(setup) == SETUP_WORDS
 
@@ -206,6 +211,35 @@ def make_weight_cuts(seed, in_channels, out_channels, height, cuts):
     write_files("weight_mixed", rng, layer, height, False, beats, model.output_beats(outputs, height))
 
 
+def drain_stimulus(seed, cuts):
+    """Kernel A's layer, the weight beats of kernels A and B, a row of pixels, and the beats
+    stored after a load of B cut after each of the cuts."""
+    rng = np.random.default_rng(seed)
+    layer = random_layer(rng, 2, 4, False, extremes=False)
+    second = random_layer(rng, 2, 4, False, extremes=False)
+    first_beats = model.weight_beats(layer)
+    second_beats = model.weight_beats(second)
+    pixels = random_pixels(rng, 1, model.STRIPE_WIDTH, 2)
+    stored = [second_beats[:cut] + first_beats[cut:] for cut in cuts]
+    return rng, layer, first_beats, second_beats, pixels, stored
+
+
+def make_weight_drain(seed, cuts):
+    """Kernel A and a row, kernel B and the same row; the row's outputs with A, then with each cut of B over A.
+
+    Setup gives the counts of one run with A. cuts.hex lists the cuts in the order of the outputs.
+    """
+    rng, layer, first, second, pixels, stored = drain_stimulus(seed, cuts)
+    row = model.pixel_beats(pixels, junk=junk_source(rng, 256))
+    expected = model.output_beats(model.deconv_direct(layer, pixels), 1)
+    for beats in stored:
+        outputs = model.winograd_outputs(layer, pixels, model.decode_weight_beats(beats, 2, layer.groups))
+        expected += model.output_beats(outputs, 1)
+    write_files("weight_drain", rng, layer, 1, True, first + row + second + row, expected,
+                counts=(len(first) + len(row), len(expected) // (len(cuts) + 1)))
+    write_file(CASES / "weight_drain" / "cuts.hex", cuts, 8)
+
+
 def main():
     # only the folders of these cases are replaced, since tests/cases holds other fixtures too
     for name in CASE_NAMES:
@@ -231,6 +265,7 @@ def main():
     make_single("bist_after", 13, 5, 6, 1, False)
     make_single("bist_reload", 14, 3, 4, 2, True)
     make_weight_cuts(WEIGHT_CUT_SEED, 2, 16, 2, WEIGHT_CUTS)
+    make_weight_drain(DRAIN_SEED, DRAIN_CUTS)
 
 
 if __name__ == "__main__":

@@ -40,7 +40,6 @@ module gromwell_tb;
   localparam int FLOW_PACED = 2;
 
   localparam int CSR_TIMEOUT = 4000;
-  localparam real CSR_HALF_PERIOD = 2.0;
   localparam real CSR_PHASE = 1.37;
 
   // ports
@@ -90,33 +89,49 @@ module gromwell_tb;
 
   // clocks
   real period_ns = 0.709;
+  real csr_period_ns = 4.0;
+  real csr_half_period = 2.0;
   longint cycle = 0;
   realtime csr_edge_time = 0.0;
+  realtime clk_edge_time = 0.0;
 
   initial begin
     real high;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     void'($value$plusargs("core_period_ns=%f", period_ns));
-    high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
+      high = $floor(period_ns * 500.0) / 1000.0;
       #(period_ns - high) clk = 1'b1;
       #(high) clk = 1'b0;
     end
   end
 
   initial begin
+    void'($value$plusargs("csr_period_ns=%f", csr_period_ns));
+    csr_half_period = csr_period_ns / 2.0;
     #(CSR_PHASE);
     forever begin
       csr_clk = 1'b1;
       csr_edge_time = $realtime;
-      #(CSR_HALF_PERIOD);
+      #(csr_half_period);
       csr_clk = 1'b0;
       csr_edge_time = $realtime;
-      #(CSR_HALF_PERIOD);
+      #(csr_half_period);
     end
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    clk_edge_time = $realtime;
+  end
+
+  // both generators take new periods from their next half cycle on
+  task automatic set_clocks(input real core_ns, input real csr_ns);
+    period_ns = core_ns;
+    csr_period_ns = csr_ns;
+    csr_half_period = csr_ns / 2.0;
+    $display("core clock %0.3f ns, register clock %0.3f ns from %0.3f ns on", core_ns, csr_ns, $realtime);
+  endtask
 
   // verdict
   string test_name = "workload";
@@ -197,6 +212,7 @@ module gromwell_tb;
   bit source_junk_after_end = 1'b1;
   int in_total = 0;
   int in_limit = 0;
+  int in_base = 0;
   int in_accepted = 0;
   bit in_taken = 1'b0;
   bit pace_on = 1'b0;
@@ -210,7 +226,7 @@ module gromwell_tb;
     if (checking) begin
       if ($isunknown(in_ready)) fail("in_ready is unknown");
       if (in_ready === 1'b1 && in_accepted >= in_total)
-        fail($sformatf("in_ready high with the run's input complete or no run (%0d of %0d beats)", in_accepted, in_total));
+        fail($sformatf("%s: in_ready high with the run's input complete or no run (%0d of %0d beats)", run_name, in_accepted, in_total));
       if (in_valid && in_ready === 1'b1) begin
         in_accepted = in_accepted + 1;
         in_taken = 1'b1;
@@ -236,7 +252,7 @@ module gromwell_tb;
         default: offer = 1'b1;
       endcase
       in_valid = offer;
-      in_data = in_beats[in_accepted];
+      in_data = in_beats[in_base + in_accepted];
     end else begin
       in_valid = source_junk_after_end && in_accepted >= in_total;
       in_data = junk_beat;
@@ -249,6 +265,7 @@ module gromwell_tb;
   int sink_long_stall = 0;
   int out_total = 0;
   int out_received = 0;
+  int out_base = 0;
   bit out_held = 1'b0;
   logic [255:0] held_data;
   logic held_last;
@@ -290,7 +307,7 @@ module gromwell_tb;
     int row;
     int pair;
     int wide_index;
-    expected = out_beats[out_received];
+    expected = out_beats[out_base + out_received];
     row = out_received / BEATS_PER_ROW;
     pair = out_received % BEATS_PER_ROW;
     if (out_data !== expected[255:0] || out_last !== expected[256])
@@ -408,15 +425,43 @@ module gromwell_tb;
     core_in_reset_before = core_in_reset;
   end
 
+  // transfer length in csr_clk cycles, from csr_req rising to csr_ack rising
+  // a reset during the transfer stretches it by the reset's own length, so that transfer is left out
+  bit transfer_open = 1'b0;
+  int transfer_cycles = 0;
+  int transfer_cycles_max = 0;
+
+  always @(posedge csr_clk) begin
+    if (transfer_open) transfer_cycles++;
+  end
+
+  always @(posedge csr_req) begin
+    transfer_open = csr_rst_n === 1'b1 && rst_n === 1'b1;
+    transfer_cycles = 0;
+  end
+
+  always @(posedge csr_ack) begin
+    if (transfer_open && transfer_cycles > transfer_cycles_max) transfer_cycles_max = transfer_cycles;
+    transfer_open = 1'b0;
+  end
+
+  always @(negedge rst_n or negedge csr_rst_n) transfer_open = 1'b0;
+
   // register master
   task automatic away_from_csr_edge();
-    while ($realtime - csr_edge_time < 0.05 || $realtime - csr_edge_time > CSR_HALF_PERIOD - 0.05) #0.1;
+    while ($realtime - csr_edge_time < 0.05 || $realtime - csr_edge_time > csr_half_period - 0.05) #0.1;
   endtask
+
+  // with csr_back_to_back the master lowers csr_req just after the edge at which it sees
+  // csr_ack, and raises the next request just after the edge at which it sees csr_ack low
+  bit csr_back_to_back = 1'b0;
+  realtime csr_free_time = -1.0;
 
   task automatic csr_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
                               output logic [31:0] rdata, input bit at_once = 1'b0);
     int waited;
     if (at_once) away_from_csr_edge();
+    else if (csr_back_to_back && $realtime == csr_free_time) #0.1;
     else @(negedge csr_clk);
     csr_write = write;
     csr_addr = addr;
@@ -429,7 +474,8 @@ module gromwell_tb;
       if (waited > CSR_TIMEOUT) fail($sformatf("register transfer to 0x%03h not acknowledged", addr));
     end while (csr_ack !== 1'b1);
     rdata = csr_rdata;
-    @(negedge csr_clk);
+    if (csr_back_to_back) #0.1;
+    else @(negedge csr_clk);
     csr_req = 1'b0;
     waited = 0;
     do begin
@@ -437,6 +483,7 @@ module gromwell_tb;
       waited++;
       if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
     end while (csr_ack !== 1'b0);
+    csr_free_time = $realtime;
   endtask
 
   task automatic csr_write_word(input logic [11:0] addr, input logic [31:0] data);
@@ -551,14 +598,14 @@ module gromwell_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // power-on reset
+  // power-on reset, at least 16 core cycles and 4 csr_clk cycles at any clock setting
   task automatic power_on_reset();
     rst_n = 1'b0;
     csr_rst_n = 1'b0;
-    wait_cycles(6);
-    @(posedge csr_clk);
-    @(posedge csr_clk);
-    @(posedge csr_clk);
+    fork
+      wait_cycles(16);
+      repeat (4) @(posedge csr_clk);
+    join
     checking = 1'b1;
     if (in_ready !== 1'b0 || out_valid !== 1'b0 || csr_ack !== 1'b0) fail("an output is high during the power-on reset");
     @(negedge clk);
@@ -734,12 +781,12 @@ module gromwell_tb;
       end
     join
 
-    // a write not yet acknowledged is performed after the reset, a completed one is reset
+    // a write not yet acknowledged is performed after the reset, an acknowledged one is reset
     $display("core reset %0d cycles into a %s: %s", delay, write_access ? "write" : "read",
              stage_at_reset == 0 ? "before csr_ack" : stage_at_reset == 1 ? "with csr_ack high" : "after the transfer");
     if (write_access) begin
       csr_read_word(ADDR_BIAS + 12'd3, data);
-      if (stage_at_reset == 0 ? data !== value : stage_at_reset == 2 ? data !== '0 : data !== value && data !== '0)
+      if (stage_at_reset == 0 ? data !== value : data !== '0)
         fail($sformatf("write interrupted by a core reset %0d cycles in: BIAS[3] reads 0x%08h", delay, data));
     end else if (data !== ID_VALUE) begin
       fail($sformatf("read of ID interrupted by a core reset %0d cycles in returned 0x%08h", delay, data));
@@ -749,11 +796,140 @@ module gromwell_tb;
     csr_expect(ADDR_QUANT + 12'd2, (value ^ 32'h00FF_00FF) & 32'h003F_FFFF, "access after a core reset during an access");
   endtask
 
+  // a write whose csr_req stays high hold_cycles after csr_ack, with a core reset in the
+  // csr_clk cycle lead_cycles before the one in which csr_req falls, offset cycles from its middle
+  task automatic held_write_reset(input logic [11:0] addr, input logic [31:0] data, input int hold_cycles,
+                                  input int lead_cycles, input real offset, input int pulse);
+    int waited;
+    @(negedge csr_clk);
+    csr_write = 1'b1;
+    csr_addr = addr;
+    csr_wdata = data;
+    csr_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > CSR_TIMEOUT) fail($sformatf("register transfer to 0x%03h not acknowledged", addr));
+    end while (csr_ack !== 1'b1);
+
+    fork
+      begin
+        repeat (hold_cycles) @(posedge csr_clk);
+        @(negedge csr_clk);
+        csr_req = 1'b0;
+      end
+      begin
+        #((real'(hold_cycles - lead_cycles) + 0.5 + offset) * csr_period_ns);
+        core_reset_pulse(pulse);
+      end
+    join
+
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
+    end while (csr_ack !== 1'b0);
+    csr_free_time = $realtime;
+  endtask
+
+  // acknowledged writes ended by a core reset
+  task automatic held_write_resets(input int hold_cycles, input int lead_cycles, input real offset,
+                                   input int pulse, input int point);
+    logic [11:0] addr;
+    logic [31:0] mask;
+    string what;
+    what = $sformatf("csr_req held %0d cycles past csr_ack, core reset of %0d cycles at %0.3f csr_clk cycles from its fall",
+                     hold_cycles, pulse, offset - real'(lead_cycles));
+
+    // the run may take input until the reset ends it
+    run_name = {"START with ", what};
+    in_total = in_accepted + BEATS_PER_ROW;
+    held_write_reset(ADDR_CTRL, CTRL_START | CTRL_LOAD_WEIGHTS, hold_cycles, lead_cycles, offset, pulse);
+    status_expect('1, '0, {"START with ", what});
+    held_write_reset(ADDR_CTRL, CTRL_BIST_START, hold_cycles, lead_cycles, offset, pulse);
+    status_expect('1, '0, {"BIST_START with ", what});
+
+    case (point % 4)
+      0: {addr, mask} = {ADDR_LAYER, 32'h0001_0F1F};
+      1: {addr, mask} = {ADDR_HEIGHT, 32'h0000_0FFF};
+      2: {addr, mask} = {ADDR_BIAS + 12'(point % 16), 32'hFFFF_FFFF};
+      default: {addr, mask} = {ADDR_QUANT + 12'(point % 16), 32'h003F_FFFF};
+    endcase
+    held_write_reset(addr, (32'h9E37_79B9 * 32'(point + 1) & mask) | 32'h1, hold_cycles, lead_cycles, offset, pulse);
+    csr_expect(addr, '0, {"write with ", what});
+  endtask
+
+  // a load of the case's kernel A (base 0) or B, cut by a core reset delay cycles after the edge
+  // that accepted its last beat; a complete load goes on into the row's pixels
+  task automatic drain_load(input int base, input int beats, input int delay, input int pulse);
+    int weight_beats;
+    weight_beats = (case_out_channels + 3) / 4 * case_in_channels * 12;
+    csr_write_word(ADDR_LAYER, setup[6]);
+    csr_write_word(ADDR_HEIGHT, setup[7]);
+    case_name = $sformatf("weight_drain (load of kernel %s cut after %0d beats)", base == 0 ? "A" : "B", beats);
+    case_load_weights = 1'b1;
+    case_in_count = weight_beats + BEATS_PER_ROW;
+    case_run_count = case_in_count;
+    case_out_count = 0;
+    in_base = base;
+    arm_streams(1'b0);
+    if (beats < weight_beats) in_limit = beats;
+    csr_write_word(ADDR_CTRL, CTRL_START | CTRL_LOAD_WEIGHTS);
+    @(negedge clk);
+    source_enable = 1'b1;
+    wait (in_accepted >= beats);
+    #((real'(delay) + 0.3) * period_ns);
+    core_reset_pulse(pulse);
+    in_base = 0;
+  endtask
+
+  // loads of kernel B over kernel A cut by a core reset 0 to 16 cycles after their last beat,
+  // each followed by a run without LOAD_WEIGHTS on the weights stored
+  task automatic weight_drain();
+    int cuts [8];
+    int weight_beats;
+    int out_count;
+    for (int index = 0; index < 8; index++) cuts[index] = 0;
+    load_setup("weight_drain");
+    load_beats("weight_drain");
+    $readmemh("tests/cases/weight_drain/cuts.hex", cuts);
+    weight_beats = (case_out_channels + 3) / 4 * case_in_channels * 12;
+    out_count = case_out_count;
+
+    case_name = "weight_drain (kernel A)";
+    program_channels();
+    start_run();
+    finish_run();
+
+    for (int index = 0; index < 8 && cuts[index] > 0; index++) begin
+      for (int delay = 0; delay <= 16; delay++) begin
+        // kernel A back in place with the reset long after its last beat, so that every lost beat of B shows
+        drain_load(0, cuts[index], 40, 4);
+        drain_load(weight_beats + BEATS_PER_ROW, cuts[index], delay, 1 + (delay + 3 * index) % 10);
+
+        case_name = $sformatf("weight_drain (%0d beats of kernel B, core reset %0d cycles after the last)", cuts[index], delay);
+        case_load_weights = 1'b0;
+        case_in_count = BEATS_PER_ROW;
+        case_run_count = BEATS_PER_ROW;
+        case_out_count = out_count;
+        in_base = weight_beats;
+        out_base = (index + 1) * out_count;
+        program_channels();
+        start_run();
+        finish_run();
+        in_base = 0;
+        out_base = 0;
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     int iteration;
     bit write_access;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 400000;
 
     // reset in mid-traffic, with input still coming and output running
     load_setup("reset_core_cut");
@@ -791,10 +967,19 @@ module gromwell_tb;
       reset_during_access(delay, iteration % 5 == 0 ? 60 : 1 + iteration % 8, write_access);
     end
 
+    // core reset after an acknowledge, csr_req held or falling
+    for (int lead = 0; lead <= 6; lead++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        held_write_resets(8, lead, (real'(quarter) - 1.5) / 4.0, 1 + (4 * lead + quarter) % 8, 4 * lead + quarter);
+    for (int pulse = 1; pulse <= 8; pulse++) held_write_resets(0, 0, (real'(pulse % 4) - 1.5) / 4.0, pulse, pulse);
+
     // weight loads cut by a core reset, each inside a lane word, then a run on what they left
     play_case("weight_full");
     for (int cut = 0; cut < 4; cut++) cut_weight_load($sformatf("weight_cut_%0d", cut));
     play_case("weight_mixed");
+
+    // weight loads cut just after their last beat
+    weight_drain();
 
     // a complete run after all of it
     play_case("reset_core_after");
@@ -813,7 +998,7 @@ module gromwell_tb;
     pace_on = 1'b0;
     source_junk_after_end = 1'b0;
     in_valid = 1'b1;
-    in_data = in_beats[0];
+    in_data = in_beats[in_base];
   endtask
 
   task automatic start_run_armed();
@@ -834,13 +1019,31 @@ module gromwell_tb;
     #0.3 csr_rst_n = 1'b1;
   endtask
 
+  // START followed by BIAS and QUANT writes from the last channel down, each request raised
+  // just after the edge at which csr_ack of the one before was seen low
+  task automatic start_with_rewrites();
+    arm_streams(1'b0);
+    csr_back_to_back = 1'b1;
+    run_start_request = cycle;
+    csr_write_word(ADDR_CTRL, CTRL_START | (case_load_weights ? CTRL_LOAD_WEIGHTS : '0));
+    run_start_ack = cycle;
+    for (int k = case_out_channels - 1; k >= 0; k--) begin
+      // a scale of one without a shift saturates nearly every output
+      csr_write_word(ADDR_QUANT + 12'(k), setup[24 + k] == 32'h1 ? 32'h0001_0003 : 32'h1);
+      csr_write_word(ADDR_BIAS + 12'(k), setup[8 + k] ^ 32'h4000_0000);
+    end
+    csr_back_to_back = 1'b0;
+    source_enable = 1'b1;
+  endtask
+
   task automatic test_reset_csr();
     logic [31:0] data;
     watchdog_cycles = 60000;
     load_setup("reset_csr");
     load_beats("reset_csr");
+    csr_back_to_back = 1'b1;
     program_layer();
-    start_run();
+    start_with_rewrites();
     wait (out_received >= 16);
 
     // write held across the reset, reset before the acknowledge
@@ -909,6 +1112,7 @@ module gromwell_tb;
     @(negedge clk);
     #0.1 rst_n = 1'b1;
     csr_expect(ADDR_ID, ID_VALUE, "ID after leaving test mode");
+    $display("FIGURE csr_transfer_cycles_max %0d", transfer_cycles_max);
   endtask
 
   // with faulty macros every one of the 76 fail flags is expected high
@@ -1060,11 +1264,110 @@ module gromwell_tb;
     $display("BIST map: %0d of %0d rounds pass", rounds, rounds);
   endtask
 
+  // the first of the next 64 falling edges of csr_clk that comes between fraction and
+  // fraction + 0.1 of a core cycle after a rising edge of clk
+  task automatic csr_edge_at_core_phase(input real fraction, output bit found);
+    real phase;
+    found = 1'b0;
+    for (int tries = 0; tries < 64 && !found; tries++) begin
+      @(negedge csr_clk);
+      phase = ($realtime - clk_edge_time) / period_ns;
+      found = phase >= fraction && phase < fraction + 0.1;
+    end
+  endtask
+
+  // a read cut delay ns after csr_req rises by a register-port reset of two csr_clk cycles,
+  // unless csr_ack came first; the master holds csr_req across the reset, or lowers it and
+  // asks again in the first cycle after
+  task automatic read_across_csr_reset(input logic [11:0] addr, input real delay, input bit hold,
+                                       output logic [31:0] rdata, output bit reset_done);
+    int waited;
+    csr_write = 1'b0;
+    csr_addr = addr;
+    csr_wdata = '0;
+    csr_req = 1'b1;
+    #(delay);
+    reset_done = csr_ack !== 1'b1;
+    if (reset_done) begin
+      csr_rst_n = 1'b0;
+      if (!hold) csr_req = 1'b0;
+      #(2.0 * csr_period_ns);
+      csr_rst_n = 1'b1;
+      if (!hold) begin
+        @(negedge csr_clk);
+        csr_req = 1'b1;
+      end
+    end
+
+    waited = 0;
+    while (csr_ack !== 1'b1) begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > CSR_TIMEOUT) fail($sformatf("read of 0x%03h across a register-port reset not acknowledged", addr));
+    end
+    rdata = csr_rdata;
+    @(negedge csr_clk);
+    csr_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the read of 0x%03h stuck high", addr));
+    end while (csr_ack !== 1'b0);
+    csr_free_time = $realtime;
+  endtask
+
+  // HEIGHT written, then read with a register-port reset in its request phase, then writes
+  // and reads of BIAS[4] to BIAS[6] and reads of ID, each read returning its own register
+  task automatic csr_reset_in_read(input real fraction, input real delay, input bit hold, input int point,
+                                   output bit found, output bit reset_done);
+    logic [31:0] height;
+    logic [31:0] data;
+    string what;
+    height = 32'((point * 37 + 1) % 4096);
+    csr_write_word(ADDR_HEIGHT, height);
+    csr_edge_at_core_phase(fraction, found);
+    reset_done = 1'b0;
+    if (!found) return;
+
+    read_across_csr_reset(ADDR_HEIGHT, delay, hold, data, reset_done);
+    if (hold) what = "held across it";
+    else what = "lowered and raised again after it";
+    what = $sformatf("register-port reset %0.2f ns into a read of HEIGHT, csr_req %s", delay, what);
+    if (data !== height) fail($sformatf("%s: HEIGHT reads 0x%08h, expected 0x%08h", what, data, height));
+    for (int k = 4; k <= 6; k++) csr_write_word(ADDR_BIAS + 12'(k), 32'hB000_0000 | 32'(point << 4) | 32'(k));
+    repeat (2)
+      for (int k = 4; k <= 6; k++) csr_expect(ADDR_BIAS + 12'(k), 32'hB000_0000 | 32'(point << 4) | 32'(k), what);
+    repeat (2) csr_expect(ADDR_ID, ID_VALUE, what);
+  endtask
+
+  // reset times from a quarter cycle after csr_req rises, in steps of half a csr_clk cycle, up
+  // to csr_ack, for each phase of the two clocks at csr_req; the master alternates with the step
+  task automatic csr_resets_in_reads();
+    bit found;
+    bit reset_done;
+    int point;
+    int reads;
+    point = 0;
+    reads = 0;
+    for (int tenth = 0; tenth < 10; tenth++) begin
+      found = 1'b1;
+      reset_done = 1'b1;
+      for (int step = 0; step < 200 && found && reset_done; step++) begin
+        csr_reset_in_read(real'(tenth) / 10.0, (0.25 + 0.5 * real'(step)) * csr_period_ns, step % 2 == 1, point,
+                          found, reset_done);
+        point++;
+        if (reset_done) reads++;
+      end
+    end
+    $display("register-port reset in the request phase of %0d reads", reads);
+  endtask
+
   // a core clock below the register clock keeps the completion high for several csr_clk cycles
   // after the request falls, so the next transfer must wait for it to fall
   task automatic test_slow_core();
     logic [31:0] value;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 120000;
     for (int k = 0; k < 16; k++) begin
       value = 32'h3C00_0000 | 32'(k * 32'h0001_0203);
       csr_write_word(ADDR_BIAS + 12'(k), value);
@@ -1074,6 +1377,19 @@ module gromwell_tb;
     end
     for (int delay = 0; delay < 24; delay++) reset_during_access(delay, 1 + delay % 3, delay % 2 == 0);
     play_case("odd_small");
+
+    // BIAS and QUANT rewritten behind START
+    load_setup("weight_full");
+    load_beats("weight_full");
+    program_layer();
+    start_with_rewrites();
+    finish_run();
+    csr_expect(ADDR_QUANT + 12'd15, setup[24 + 15] == 32'h1 ? 32'h0001_0003 : 32'h1, "QUANT[15] written after START");
+
+    // register-port resets inside a read, two clock ratios
+    csr_resets_in_reads();
+    set_clocks(8.0, 3.0);
+    csr_resets_in_reads();
   endtask
 
   // main
@@ -1081,6 +1397,7 @@ module gromwell_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
+    if (csr_period_ns != 4.0) $display("register clock %0.3f ns", csr_period_ns);
     power_on_reset();
     case (test_name)
       "workload": test_workload();

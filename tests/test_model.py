@@ -208,3 +208,47 @@ def test_cut_loads_show_a_word_two_overwritten():
         wrong[cut - 1 - (cut - 1) % 3 + 2] = beats[cut - 1]
         outputs = model.winograd_outputs(layer, pixels, model.decode_weight_beats(wrong, 2, 4))
         assert np.count_nonzero(outputs != expected) > 100
+
+
+def test_drain_cuts_rise_to_a_complete_load():
+    cuts = make_cases.DRAIN_CUTS
+    assert cuts == sorted(set(cuts))
+    assert cuts[0] >= 4 and cuts[-1] == 2 * 12
+
+    # the cuts end on every word of a lane word
+    assert sorted({(cut - 1) % 3 for cut in cuts[:-1]}) == [0, 1, 2]
+
+
+def test_drain_stored_beats():
+    cuts = make_cases.DRAIN_CUTS
+    _, _, first, second, _, stored = make_cases.drain_stimulus(make_cases.DRAIN_SEED, cuts)
+    assert len(first) == len(second) == 24
+    for cut, beats in zip(cuts, stored):
+        assert beats == second[:cut] + first[cut:]
+    assert stored[-1] == second
+
+
+def test_drain_shows_every_lost_word():
+    cuts = make_cases.DRAIN_CUTS
+    _, layer, first, second, pixels, stored = make_cases.drain_stimulus(make_cases.DRAIN_SEED, cuts)
+
+    def outputs(beats):
+        return model.winograd_outputs(layer, pixels, model.decode_weight_beats(beats, 2, 1))
+
+    def lose(beats, n, phase, previous):
+        mask = (2**64 - 1) << (64 * phase)
+        wrong = list(beats)
+        wrong[n] = (wrong[n] & ~mask) | (previous[n] & mask)
+        return wrong
+
+    # a phase word of kernel B that is not stored leaves kernel A's word, and one of A left
+    # out of a load of A over B leaves B's
+    for cut, beats in zip(cuts, stored):
+        expected = outputs(beats)
+        for n in range(cut):
+            for phase in range(model.PHASES):
+                assert np.count_nonzero(outputs(lose(beats, n, phase, first)) != expected) > 20
+    expected = outputs(first)
+    for n in range(len(first)):
+        for phase in range(model.PHASES):
+            assert np.count_nonzero(outputs(lose(first, n, phase, second)) != expected) > 20
