@@ -116,6 +116,17 @@ proc size_up_clock_drivers {limit sizes} {
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set i [lsearch -exact $sizes [[$inst getMaster] getName]]
+        # A clock gate is not sized; the largest clock buffer goes behind it instead. An
+        # inferred gate drove seven registers over a long wire at 65.6 ps of slew at the
+        # typical corner, against sign-off's 60 ps.
+        if {$i < 0 && [string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm GCLK] getNet]
+            insert_buffer -net [$net getName] -buffer_cell [lindex $sizes end] \
+                -buffer_name [string map {$ _ . _} $name]_drive -net_name [string map {$ _ . _} $name]_driven
+            puts "clock fixes: $name ([[$inst getMaster] getName]) given a [lindex $sizes end] behind it"
+            incr sized
+            continue
+        }
         if {$i < 0 || $i == [llength $sizes] - 1} {
             puts "clock fixes: $name ([[$inst getMaster] getName]) left as it is"
             continue
