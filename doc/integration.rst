@@ -57,13 +57,16 @@ Clocks and resets
      - both from the tester, in phase
 
 The register port is the only crossing between the domains.
-Its request level enters ``clk`` through a two-flop synchronizer (``sync_2ff``), its address, write flag and data are held stable from two ``csr_clk`` cycles before the request rises, and its completion level returns to ``csr_clk`` through a second ``sync_2ff``.
-The crossing works for either clock being the faster one, and the bench runs the core at 10 ns against the 4 ns register port (``test=slow_core``).
+Its request level enters ``clk`` through a two-flop synchronizer (``sync_2ff``), and its completion level returns to ``csr_clk`` through a second ``sync_2ff``.
+The address, write flag and data are held stable from one ``csr_clk`` cycle (4 ns) before the request rises until the port is idle again.
+The constraints give them a maximum delay of 2000 ps, below that lead, so they have settled at the core's registers before the request rises, and the core needs two more ``clk`` edges to see the request.
+The crossing works for either clock being the faster one, and the bench's slow-core runs (``test=slow_core``) run the core at 10 ns against the 4 ns register port and at 8 ns against 3 ns.
 
-Each reset pin asserts asynchronously and is released through a ``reset_sync`` in its own domain, two rising edges of its own clock after the pin rises.
+Each reset pin asserts asynchronously and is released through a ``reset_sync`` in its own domain, with the release times and the power-on reset given in Interface, Resets.
 The registers behind the synchronizers have synchronous resets, so both clocks must run while a reset is held.
+Outside a reset either clock may be stopped low, also in the middle of a register transfer, and the block continues correctly once it runs again.
 ``in_ready``, ``out_valid`` and ``csr_ack`` fall as soon as their reset pin falls.
-The register port also sees the core reset through a third ``reset_sync`` on ``csr_clk`` and gives no acknowledge while the core is in reset.
+The register port sees the reset of its core side through a ``reset_sync`` on ``csr_clk`` and gives no acknowledge while it is held, and the register-port reset reaches the core side through a ``reset_sync`` on ``clk``.
 The resets can therefore come from any source and be released in either order.
 
 .. list-table::
@@ -76,15 +79,19 @@ The resets can therefore come from any source and be released in either order.
    * - ``u_core_reset_sync``
      - ``clk``
      - ``rst_n``
-     - the core reset of every core unit and, through a register, each partition's ``rst_n``
+     - the core reset of every core unit, delayed by 12 cycles for the input path and, through a register, for each partition's ``rst_n``
    * - ``u_csr_reset_sync``
      - ``csr_clk``
      - ``csr_rst_n``
      - the register-port side of ``csr_port``
+   * - ``u_csr_port.u_port_running_sync``
+     - ``clk``
+     - the synchronized register-port reset
+     - with the core reset, the reset of the core side of ``csr_port``
    * - ``u_csr_port.u_core_running_sync``
      - ``csr_clk``
-     - the synchronized core reset
-     - holds ``csr_ack`` low while the core is in reset
+     - the reset of the core side of ``csr_port``
+     - holds ``csr_ack`` low and keeps the port from taking a request while the core side is in reset
    * - ``u_csr_port.u_request_sync``
      - ``clk``
      - forwarded request
@@ -100,7 +107,7 @@ Later, either reset may be applied alone, with the effects given in the interfac
 The bench applies core resets of 1 to 60 core cycles and register-port resets of 2 to 5 register-port cycles in mid-traffic.
 The macros keep their contents through either reset, so weights stay loaded.
 
-In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly.
+In ``test_mode`` the reset synchronizers and the core reset's delay line are bypassed and the reset pins act directly.
 
 Clock insertion
    The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (551.1 ps in ``make check-flat``, release-3).

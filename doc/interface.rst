@@ -212,6 +212,7 @@ Flow control
    The source may hold ``in_valid`` low for any number of cycles, and the sink may hold ``out_ready`` low.
    ``out_valid``, ``out_data`` and ``out_last`` do not change while ``out_valid`` is high and ``out_ready`` is low.
    ``in_ready`` is low whenever no run is busy or the run's input is complete.
+   The source may lower ``in_valid`` before its beat is accepted.
 
 Stripes of a wider frame
    Every stripe edge reads as zero, which is right only at a frame edge.
@@ -221,8 +222,8 @@ Stripes of a wider frame
 
 Throughput
    Each pass of C cycles retires a 4x4 output tile in four output channels, so a tile position takes ``G * C`` cycles.
-   Passes run back to back when C is at least 8 and ``G * C`` is at least 9, with input always valid and output always ready.
-   Below that, a band computes faster than the 512 beats of the band before it drain, and the drain sets the rate; results stay correct.
+   With input always valid and output always ready, passes run back to back when ``G * max(C, 4)`` is at least 9.
+   Below that, a band takes ``533 + G * C`` cycles, and results stay correct.
    At C = 32 and K = 16 the figure ``pass_cycles_per_channel`` is at most 1.0.
 
 Register port
@@ -233,10 +234,11 @@ A transfer is a four-phase handshake in ``csr_clk``:
 1. The master sets ``csr_addr``, ``csr_write`` and ``csr_wdata`` and raises ``csr_req``.
 2. The block performs the access in the core domain and raises ``csr_ack``; after a read ``csr_rdata`` is valid while ``csr_ack`` is high.
 3. The master lowers ``csr_req``.
-4. The block lowers ``csr_ack``. The master may raise ``csr_req`` again in the cycle after it sees ``csr_ack`` low.
+4. The block lowers ``csr_ack``. The master may raise ``csr_req`` again right after the rising edge of ``csr_clk`` at which it samples ``csr_ack`` low.
 
-``csr_ack`` is never high before ``csr_req`` of the same transfer has been seen high, and once high stays high until ``csr_req`` is seen low.
-A transfer takes about eight ``csr_clk`` cycles.
+An acknowledge answers its own transfer at any ratio of the two clock frequencies.
+``csr_ack`` is never high before ``csr_req`` of its transfer has been seen high, and once high stays high until ``csr_req`` is seen low.
+At the rated clocks ``csr_ack`` rises at most 11 ``csr_clk`` cycles after ``csr_req`` rises, and 6 with the core running and the port idle, back-to-back transfers included (bench, ``test=reset_csr``).
 An address that holds no register reads as 0 and ignores writes, and bits outside a register's fields read as 0.
 
 Registers
@@ -277,7 +279,7 @@ Every register is idempotent: writing the same value twice has the effect of wri
      - ``HEIGHT``
      - RW
      - 0
-     - bits 11:0 H, the number of input rows; 0 is taken as 1
+     - bits 11:0 H, the number of input rows; 0 is taken as 1 by a run and reads back as 0
    * - 0x008
      - ``BIST_FAIL0``
      - RO
@@ -314,7 +316,7 @@ Every register is idempotent: writing the same value twice has the effect of wri
      - 0
      - bits 15:0 scale, bits 21:16 shift of output channel k
 
-``START`` is accepted only when neither a run nor BIST is busy, and is otherwise ignored, so a repeated write cannot start a second run.
+``START`` is accepted only when neither a run nor BIST is busy, and is otherwise ignored, so a repeated write cannot start a second run while the first is busy.
 Accepting it clears ``DONE``, sets ``BUSY`` and samples ``LAYER``, ``HEIGHT``, ``BIAS`` and ``QUANT``.
 ``BIST_START`` is accepted only when neither a run nor BIST is busy.
 It clears ``BIST_DONE`` and the fail map, tests every macro, then sets ``BIST_DONE`` and one fail flag per faulty macro.
@@ -326,19 +328,23 @@ Macro numbers in the fail map are 0 to 11 for the line buffer, 12 to 27 for the 
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` each assert asynchronously and release two cycles of their own clock after the pin rises.
+``rst_n`` and ``csr_rst_n`` each assert asynchronously.
+The core is released 14 ``clk`` cycles after ``rst_n`` rises, and the register port two ``csr_clk`` cycles after ``csr_rst_n`` rises.
+At power-on ``rst_n`` must be held low for at least 16 ``clk`` cycles.
+After that, a pulse of any length on either reset pin resets its domain.
 In ``test_mode`` the pins act directly.
 
 Core reset alone (``rst_n``)
    Every register, the run, BIST and both stream interfaces return to their reset state, and the register port's core side is reset.
-   The macros keep their contents, so every weight beat accepted before the reset stays stored.
+   The macros keep their contents, and every weight beat accepted before the reset is stored in them.
    ``in_ready`` and ``out_valid`` are low from the moment ``rst_n`` falls, so no beat is transferred while the core is in reset.
-   A register transfer in progress is not acknowledged until the core has left reset; the access is then performed.
-   A transfer whose ``csr_ack`` was already high completes normally, and the next transfer is acknowledged only after it has been performed.
+   A transfer not yet acknowledged is performed after the reset, a second time if the core had already taken it, and is then acknowledged.
+   A transfer whose ``csr_ack`` was already high completes normally and is not performed again.
 
 Register-port reset alone (``csr_rst_n``)
    The register-port side returns to idle and ``csr_ack`` is low from the moment ``csr_rst_n`` falls.
+   A request that the reset cuts short before the core has taken it is dropped.
    The core keeps running, and registers keep their values.
    A ``csr_req`` that is still high when the reset releases is taken as a new transfer, so an access in flight across the reset may be performed twice; the registers are idempotent for this reason.
 
-After either reset ends, a transfer or a beat offered in the first cycle is handled normally.
+After either reset pin rises, a transfer or a beat offered in the first cycle or any later one is handled normally.

@@ -229,7 +229,7 @@ All signals are in the core domain unless noted, and every name is the port name
    * - ``core_rst_n``
      - ``reset_sync``
      - every core unit
-     - synchronized core reset, used as a synchronous reset
+     - synchronized core reset, used as a synchronous reset, and taken 12 cycles later by the input path and the partitions
    * - ``run_start``
      - ``reg_file``
      - sequencer, scatter, output stream
@@ -262,8 +262,13 @@ All signals are in the core domain unless noted, and every name is the port name
      - ``reg_file``
      - top ``mem_bist`` and every partition
      - one-cycle pulse when ``BIST_START`` is accepted
+   * - ``access_hold``
+     - ``reg_file``
+     - ``csr_port``
+     - no register access is taken while it is high, from a ``CTRL`` write until the last parameter word of an accepted ``START`` is out (18 cycles)
 
-The sequencer issues no pass before ``reg_file`` has written the 17 parameter words of the run to the partitions, which takes 17 cycles after ``run_start``.
+After ``START`` is accepted, ``reg_file`` sends the 17 parameter words (bias, scale and shift of each channel, then the ReLU word) to the partitions one a cycle, read from the registers themselves.
+The sequencer issues no pass before the last word is out, and ``access_hold`` keeps every register access off until then, so ``BIAS`` and ``QUANT`` written after ``START`` never change the run.
 The scatter counts pass results itself, in the order band, tile column, group, so no pass description travels with the results.
 
 Memories
@@ -320,15 +325,28 @@ Every other register has a synchronous reset, since no ASAP7 scan flop has an as
 Every clock gate is held open while its domain's synchronized reset is asserted, so that a register behind a gate that powers up closed is still reset.
 ``in_ready``, ``out_valid`` and ``csr_ack`` are each the AND of a register and their domain's synchronized reset, so they fall as soon as the reset asserts.
 
+The input path (line buffer, layer sequencer, tile broadcast) and the four partitions take the core reset 12 cycles after the rest of the core, through a 12-flop delay line behind the core ``reset_sync``.
+A weight beat takes up to about 10 cycles to reach its macros (the input queue, four phase words on four cycles, the two register stages of the broadcast and the partition's input registers), so every beat accepted before the reset is written.
+The whole core is released together, 14 cycles after ``rst_n`` rises.
+The delay line has no reset and is cleared by the power-on reset that Interface, Resets asks for, and ``test_mode`` bypasses it.
+
 Register-port crossing
-   The register-port side registers ``csr_req`` and, for a new transfer, holds the address, write flag and data in registers and raises a forwarded request level.
-   The request crosses into ``clk`` through ``sync_2ff``; the held fields are a qualified crossing, stable from two ``csr_clk`` cycles before the request rises until after it falls.
-   The core side performs the access on the rising edge of the synchronized request, and raises a completion level that it holds while the request stays high.
-   Inside the core the access takes three cycles: the access cycle, in which the register file registers the read word; a cycle in which it decodes a write into one strobe per register and copies the word; and the write itself, while the register port takes the read word and the completion rises. The decode, the spread of a word to the 864 parameter flops and the way back to the register port each have a cycle of their own.
-   The completion returns through ``sync_2ff`` into ``csr_clk`` and raises ``csr_ack``.
-   ``csr_ack`` then stays high until ``csr_req`` is low; the forwarded request falls, and the side accepts no new request until the synchronized completion has been low for four consecutive ``csr_clk`` cycles after that.
-   The wait covers a core reset that cleared the completion early: the core can still see the old request, perform it again and raise the completion, and that late completion must not acknowledge the next transfer.
-   During a register-port reset the forwarded request is held low.
+   The register-port side of ``csr_port`` registers ``csr_req`` on entry and has the states RELEASE, IDLE, SETTLE, REQUEST and ACKNOWLEDGE.
+   In IDLE the held fields (write flag, address and data) load at every ``csr_clk`` edge, so their last load is the edge at which IDLE passes to SETTLE.
+   ``forward_request`` rises at the next edge, one ``csr_clk`` cycle (4 ns at the rated clock) after the held fields, which then stay stable until the port is idle again (Integration notes, Clocks and resets, derives their timing bound from this lead).
+   The port is idle again only after the core's completion has fallen, long after the core has taken the fields.
+   The request enters ``clk`` through ``sync_2ff``, and the core side takes the held fields at the edge after its synchronized request rises, unless ``access_hold`` is high.
+   Inside the core the access takes three cycles: the access cycle, in which the register file registers the read word, a cycle in which it decodes a write into one strobe per register and copies the word, and the write itself, while the register port takes the read word and the completion rises.
+   The decode, the spread of a word to the 864 parameter flops and the way back to the register port each have a cycle of their own.
+   The completion stays high while the core sees the request high, and returns to ``csr_clk`` through a second ``sync_2ff``.
+   In REQUEST, once the port sees the completion with the core side running, it raises ``csr_ack`` and lowers ``forward_request`` at the same edge.
+   ACKNOWLEDGE holds ``csr_ack`` until ``csr_req`` is sampled low.
+   RELEASE then waits until the synchronized completion is low and the core side is running, and only then can IDLE take a new request.
+
+   The port sees the reset of the core side at once, through a ``reset_sync`` on ``csr_clk``, and gives no acknowledge while it is held.
+   A transfer not yet acknowledged keeps its request high and is performed after the reset.
+   A transfer whose ``csr_ack`` was already high lowered its request at the acknowledge, so it is not performed again.
+   The register-port reset puts the port in RELEASE, holds ``forward_request`` low and, through a ``reset_sync`` on ``clk``, resets the core side of the crossing, so a request that the reset cuts short and the core has not taken is dropped.
 
 Scan and test
    Every register except the synchronizer stages is a scan flop (``SDFHx1``, which has only QN, so chains invert).
@@ -376,22 +394,24 @@ The top-level testbench plays a case into the ports, checks every output beat ag
    * - ``test=odd``
      - K not a multiple of four, odd frame height, a small layer after K = 16
    * - ``test=reset_core``
-     - core reset in mid-traffic, then an access in the first cycle after it ends; weight loads cut by core resets, then a run on the weights left behind
+     - core reset in mid-traffic, then an access in the first cycle after it ends; weight loads cut by a core reset at every distance from 0 to 16 cycles after the last accepted beat, then a run on the weights left behind; ``START``, ``BIST_START`` and register writes acknowledged and held across a core reset
    * - ``test=reset_csr``
-     - register-port reset with a write held across it, then an access in the first cycle after it ends
+     - register-port reset with a write held across it, then an access in the first cycle after it ends; the layer programmed back to back and ``BIAS`` and ``QUANT`` rewritten right after ``START``; prints ``FIGURE csr_transfer_cycles_max``
    * - ``test=bist``
      - memory BIST on every macro through the register port; a core reset during BIST followed by a weight reload and a run
    * - ``test=bist_fault``
      - two BIST runs on macro models with a faulty bit at address 255 (``+sram_fault=1``), which the first test finds in its r1 elements and the second only in its last read, and each must set every fail flag
    * - ``test=slow_core``
-     - core clock at 10 ns, slower than the register port: back-to-back accesses and a sweep of core resets across a transfer, which needs the quiet wait of the register-port crossing
+     - core clock slower than the register port, at 10 ns against 4 ns and at 8 ns against 3 ns: back-to-back accesses, core and register-port resets swept across transfers, and ``BIAS`` and ``QUANT`` written right after ``START``
    * - ``test=bist_map``
      - ``+bist_rounds`` BIST rounds through the register port, each fail map read against ``+bist_expectN``; the gate-level BIST checks choose the faulty macros of each round, and it is not one of the sign-off bench's runs
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``53b96ef``, after the changes that the first full pass called for: the BIST compare registered beside each macro, the register file's write decode and read word each given a cycle, clock gates in the RTL for the register file's groups and the input queue, and the input queue's head kept in entry 0.
+The RTL is frozen at commit ``8c54311``.
+The first full pass called for the BIST compare registered beside each macro, the register file's write decode and read word each given a cycle, clock gates in the RTL for the register file's groups and the input queue, and the input queue's head kept in entry 0.
+Failing bench runs of the reset and register-port rules then called for the register-port crossing above, the core reset's delay line and ``access_hold``, with the input queue's gates opened without ``in_valid`` to close timing on the new netlist.
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Size and lane count
