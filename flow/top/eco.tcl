@@ -25,6 +25,17 @@ set_dont_use $::env(DONT_USE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The regions that held the chains' last flops beside their ports during placement are
+# dropped, since the repairs place buffers inside them and sign-off's legality check
+# takes any other cell in a region as misplaced (22 did).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    if {![string match tail_region_* [$group getName]]} continue
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # Every output pin is driven by a buffer of its own. The repairs can leave logic on a pin
 # (out_valid came straight from its reset gate), which sign-off refuses.
 set block [ord::get_db_block]
