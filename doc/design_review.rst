@@ -82,7 +82,7 @@ Rows R1 to R9 come from the first review and S1 to S6 from the second. A third r
    * - S5
      - A short core reset during a register access cleared the completion while the old request was still visible to the core, which then performed it again; that late completion acknowledged the next transfer with the old data.
      - medium
-     - After ``csr_req`` falls, the register-port side accepts no new request until the synchronized completion has stayed low for four ``csr_clk`` cycles.
+     - The register-port side takes no new request until the synchronized completion of the last one has fallen and the core side of the crossing is running (F3).
      - bench run ``test=reset_core`` (core reset during an access, then a read of another register)
    * - S6
      - The number of output rows was undefined for an odd frame height, so a user expecting 2H rows stopped 256 beats early and the run never finished.
@@ -121,6 +121,52 @@ It found nothing wrong with the outline arithmetic, the passage, the channels, t
      - The grid was kept. Its M5 straps already run at half the M6 pitch, so each 7.5 um pin channel holds three pairs, and the partition's drop was measured on the new outline before the top was closed again.
      - partition sign-off ``ir`` on the new outline (run phase-ir-1: 0.44% VDD and 0.59% VSS), whole partition runs phase-signoff-7, release-1 and release-3 (0.439% VDD and 0.586% VSS at 104.0 mW); the 0.014 points left stay listed
 
+Register port and core reset
+----------------------------
+
+Probes of release 1.0 at its ports found four faults in the RTL, a timing exception whose written reason did not match the RTL, and a flow check that judged one mode only.
+Each fault has a bench section that fails on the release RTL and passes on the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A master that held ``csr_req`` high after ``csr_ack`` of a ``START``, ``BIST_START`` or register write saw the access performed again after a core reset, since the forwarded request stayed high until ``csr_req`` fell and the reset cleared the core's record of it.
+     - high
+     - ``forward_request`` falls with ``csr_ack``, so an acknowledged request is never seen again; a request not yet acknowledged is still performed after the reset.
+     - bench run ``test=reset_core``: held ``START``, ``BIST_START`` and register writes with core resets from six cycles before ``csr_req`` falls
+   * - F2
+     - Weight beats accepted up to seven cycles before a core reset were lost in the input queue, the phase-word writes or the broadcast registers, and the next run computed with the old words.
+     - high
+     - The input path and the partitions take the core reset 12 cycles late, and the rest of the core is held until the delay line is clear.
+     - bench run ``test=reset_core``: cuts after 4, 11, 15, 17 and 24 beats with the reset 0 to 16 cycles after the last, each followed by a run against the model
+   * - F3
+     - With the core slower than ``csr_clk``, a register-port reset in a request let the core answer late, and every later read returned the word of the one before.
+     - high
+     - Every acknowledge waits for its own completion, no request is taken before the last completion has fallen, and the register-port reset clears the crossing's core side.
+     - bench run ``test=slow_core``: register-port resets swept through a read at 10/4 ns and 8/3 ns
+   * - F4
+     - With the core slower than ``csr_clk``, ``BIAS`` or ``QUANT`` written right after ``START`` reached the run's parameter words.
+     - high
+     - ``access_hold`` keeps every register access off until the 17 parameter words are out.
+     - bench runs ``test=slow_core`` (10/4 ns) and ``test=reset_csr`` (rated clocks)
+   * - F5
+     - The held fields' exception claimed a lead of two ``csr_clk`` cycles, where the RTL gives one.
+     - low
+     - The reason states the one-cycle lead, and the 2000 ps bound is derived from it (Integration notes, Clocks and resets).
+     - sign-off ``crossings`` and ``exceptions``
+   * - F6
+     - The flow check judged slack in the functional mode only, so a layout that broke shift hold passed CI.
+     - medium
+     - The flow check times the shift constraints alone on the same layout and judges their worst setup and hold.
+     - ``make test``; a shift period cut to 300 ps and 50 ps of extra hold uncertainty each fail it
+
 Mutation survivors
 ------------------
 
@@ -130,7 +176,7 @@ Mutants that hid a BIST failure or sampled the run height outside ``START`` were
 
 The partition catches 30 of 30 and 18 of 20 (phase-signoff-6).
 The top catches 24 of 30 and 18 of 20 (top-signoff-5), two short of the specification's 85% for all of the logic.
-Every later whole run of the top, on every layout since, drew the same mutants and left the same six survivors, the release runs among them (release-1, top-signoff-8 and release-3, all with the sign-off command at version 1.6d).
+Every later whole run of the top, on every layout since, drew the same mutants and left the same six survivors, the release runs among them (release-1, top-signoff-8 and release-3, all with the sign-off command at version 1.6d), and the whole run on the repaired RTL (top-signoff-11) drew them again with the same six survivors.
 The function checks run alone on the frozen RTL (top-mutants-1) drew the same 50 mutants and gave each the same verdict.
 A copy of the project with one more test in the testbench drew them again, so a change of the bench does not move the draw.
 
@@ -171,7 +217,7 @@ The mutant text is the sign-off's own, from ``mutants/mutants.csv``.
      - no
      - The mutated netlist applies it to bank 0, which is then read whenever the next pixel pair to issue is even, in either band set and with or without an issue. A scatter write to the bank keeps its address and write enable. The extra read data lands in ``bank_read_data``, which a beat takes three cycles after its own read was issued, so every beat still carries its own read. The prover did not search it as a read that no output uses.
    * - top 12
-     - ``rtl/gromwell_deconv.sv:183: bit 3 of a constant inverted in 'if (!core_rst_n) begin', in the logic of bist_done (Yosys's $mux, pin A, bit 3 of 5)``
+     - ``rtl/gromwell_deconv.sv:210: bit 3 of a constant inverted in 'if (!core_rst_n) begin', in the logic of bist_done (Yosys's $mux, pin A, bit 3 of 5)``
      - no
      - P2's registered BIST done flag reads 1 during the core reset. The register file uses the flags only while ``bist_busy`` is set, which the same reset clears. The flags are reloaded from the engines on the first clock edge after the release and ``bist_busy`` can rise on the second at the earliest, so the reset value reaches no register. ``STATUS`` shows ``bist_busy`` and ``bist_finished``, not the flags.
    * - top 16
@@ -191,7 +237,7 @@ The mutant text is the sign-off's own, from ``mutants/mutants.csv``.
      - no
      - The flag toggles in every cycle without an issue. It is read only in the cycle after an issue (``read_band_last`` loads under ``issued_valid``), when it has just been loaded from ``beat_band_last``.
    * - top 91
-     - ``rtl/line_buffer.sv:176: bit 11 of a constant inverted in 'if (!rst_n) begin', in the logic of u_input_path.u_line_buffer.write_row (Yosys's $mux, pin A, bit 11 of 12)``
+     - ``rtl/line_buffer.sv:182: bit 11 of a constant inverted in 'if (!rst_n) begin', in the logic of u_input_path.u_line_buffer.write_row (Yosys's $mux, pin A, bit 11 of 12)``
      - no
      - The input queue accepts no beat before a run begins, and the run's start clears the row before any pixel is written.
    * - top 93
@@ -199,7 +245,7 @@ The mutant text is the sign-off's own, from ``mutants/mutants.csv``.
      - no
      - Column and group change only with a valid result, and results are at least four cycles apart because a pass takes at least four slots, so the address loaded one cycle early is the same.
 
-In top-survivors-1 every output of every run matched the RTL's in every cycle for survivors 1, 12, 16, 23, 24, 91 and 93, and only survivor 20 failed runs (``test=workload`` and ``test=half``).
+In top-survivors-1, on the RTL before the register-port and core-reset repair, which touches none of the survivors' logic, every output of every run matched the RTL's in every cycle for survivors 1, 12, 16, 23, 24, 91 and 93, and only survivor 20 failed runs (``test=workload`` and ``test=half``).
 No bench run can raise the top's count.
 Survivors 1, 12, 16 and 24 change no port, which is what the prover is there to show, and survivor 20 is missing from the mutated netlist, so these five are the tool's.
 Survivor 23 shows at no port from the all-ones start that the check gives every mutant, and 11 of the 12 bench runs show it from zeros or a random start, so it also rests on the tool's choice of start.

@@ -151,3 +151,16 @@ power-runs-3,2026-12-24,both,checks,,,,,,,,"six power runs by load within releas
 own-checks-7,2026-12-24,both,checks,,,,,,,,"own checks within release-3: flow checks 10 of 10 at both levels (top +3.8 ps setup +8.4 ps hold); equiv-phase equiv-top-routed equiv-top EQUIVALENT; xreset pass; stand-in pass; BIST 76 of 76 and 7 of 7 rounds at both levels; clock gating 96.01% pass; SLVT 19.99%; idle macros 0 of 76; scan 8 of 8 (5872 to 5876 flops; 58.76 us); flat insertion 551.1 ps skew 111.7 ps input ports +3.5 ps in_data[247] +42.6 ps hold +8.4 ps FF; views check pass (arcs within 0.55 and 1.37 ps)"
 top-release-3,2026-12-24,top,signoff,4.5,,8.3,,0,,,"signoff --release -j 6 on the build of release-3 (23:42 to 00:51): SIGNOFF FAIL 29 passed failed mutants (an open item fails at the release bars); drc on 501 of 2501 windows 0"
 ci-dry-run-13,2026-12-24,both,ci,,,,,0,,,"clean clone of aff5a1f with an empty home: .ci/run exit 0 in 18 minutes (01:24 to 01:42), alone on the machine; 142 passed; same partition and top DEF files (b167c41d and c64184c8); equiv-phase equiv-top-routed equiv-top EQUIVALENT; scan 8 of 8; flow checks 10 of 10 at both levels"
+top-repair-1,2026-12-24,top,8_eco,-55.5,-451.7,3.1,,0,83963,,"repaired RTL, first layout: place +32.4 ps, cts -114.5, route -58.7; worst path in_valid to the input queue's entry gate enable through seven levels, since the gate's reset term and in_ready's now differ"
+top-repair-2,2026-12-24,top,8_eco,-51.0,,5.9,,,,,"entry gates held open on the undelayed reset: place -99.2 ps on a buffer chain behind tag_src; stopped in the ECO's round 3 at -51.0 ps (drain_delay through the 12-input AND to the register file's gate enables -49.8 ps, in_data to entry_data -51.0)"
+top-repair-3,2026-12-24,top,8_eco,-8.7,,8.6,,0,,,"drain_clear registered: place +35.2 ps; ECO ends at -8.7 ps on scan_out[7] from u_csr_port.reg_addr[9], the chain's last flop, 170 um from its port after placement"
+top-repair-4,2026-12-24,top,8_eco,-1.8,,9.0,,0,,,"each chain's last flop held beside its scan_out port: 8 of 8 held; ECO ends at -1.8 ps on in_valid to a clone of the input queue's entry gate 1"
+top-repair-5,2026-12-24,top,8_eco,10.0,,8.7,,0,,,"entry gates open without in_valid: ECO ends at +10.0 ps; flow check +2.8 ps; flat timing 14 of 14 and 7 of 7 (skew 108.7 ps, insertion 496.5 ps, input ports +2.0 ps)"
+top-trial-r1,2026-12-24,top,signoff,-0.5,,,,,,,"signoff --only slack,electrical,clocks on top-repair-5: slack FAIL out_ready to u_out_stream.spare_count[2] -0.494 ps; electrical FAIL out_valid meets logic with no buffer; clocks pass"
+top-repair-6,2026-12-24,top,8_eco,10.0,,8.4,,0,,,"ECO reads the routed parasitics before the constraints and buffers every output pin (2 given a buffer); flat skew 107.5 ps, input ports +7.3 ps"
+top-trial-r2,2026-12-24,top,signoff,,,,,,,,"signoff --only slack,electrical,clocks on top-repair-6: slack and electrical pass; clocks FAIL 65.598 ps slew at TT on 2 pins behind the inferred gate clockgate$_1014"
+top-repair-7,2026-12-24,top,8_eco,10.2,,8.7,,0,,,"a BUFx16f behind a clock gate whose registers' slew is over the limit; flat timing 14 of 14 and 7 of 7 (skew 105.2 ps, insertion 493.1 ps, input ports +8.3 ps)"
+top-trial-r3,2026-12-24,top,signoff,4.8,,8.5,,,,,"signoff --only slack,electrical,clocks on top-repair-7: all pass"
+phase-signoff-10,2026-12-24,phase,signoff,16.6,,8.3,,0,61582,24870,"whole partition run at -j 6 on the unchanged partition layout with the new bench: SIGNOFF FAIL on record only (bench windows 764 ns earlier, since transfers take 6 csr_clk cycles; new figure bench_csr_transfer_cycles_max)"
+top-signoff-10,2026-12-24,top,signoff,,,,,,,,"whole top run --record on top-repair-7, stopped after 17 minutes: placement FAIL, 22 buffers of the repairs inside the chain-tail regions"
+top-repair-8,2026-12-24,top,8_eco,10.2,,8.7,,0,,,"chain-tail regions dropped at the ECO's start; same figures as top-repair-7"

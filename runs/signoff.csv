@@ -1,24 +1,25 @@
 name,figure,value
-deconv_phase,bench_busy_fraction,0.5038
-deconv_phase,bench_full_window_end_ns,24416.2
-deconv_phase,bench_full_window_start_ns,12799.9
-deconv_phase,bench_half_window_end_ns,58751.6
-deconv_phase,bench_half_window_start_ns,35519.1
-deconv_phase,bench_idle_window_end_ns,4615.24
-deconv_phase,bench_idle_window_start_ns,2488.24
+deconv_phase,bench_busy_fraction,0.503
+deconv_phase,bench_csr_transfer_cycles_max,11
+deconv_phase,bench_full_window_end_ns,23652.6
+deconv_phase,bench_full_window_start_ns,12036.3
+deconv_phase,bench_half_window_end_ns,57988
+deconv_phase,bench_half_window_start_ns,34755.5
+deconv_phase,bench_idle_window_end_ns,3831.08
+deconv_phase,bench_idle_window_start_ns,1704.08
 deconv_phase,bench_pass_cycles_per_channel,1
 deconv_phase,cell_area_um2,9361.5
 deconv_phase,core_area_um2,24870.4
 deconv_phase,die_area_um2,24870.4
 deconv_phase,excepted_endpoints,0
 deconv_phase,exceptions,4
-deconv_phase,hold_slack_ns,0.008092
+deconv_phase,hold_slack_ns,0.008298
 deconv_phase,period_ns,0.709
-deconv_phase,power_mw,103.642
-deconv_phase,setup_slack_ns,0.01174
+deconv_phase,power_mw,104.031
+deconv_phase,setup_slack_ns,0.016621
 deconv_phase,synth_cells,61582
 deconv_phase,timed_endpoints,34474
-deconv_phase,wire_length_um,350700
+deconv_phase,wire_length_um,352129
 gromwell_deconv,bench_busy_fraction,0.5038
 gromwell_deconv,bench_full_window_end_ns,24416.2
 gromwell_deconv,bench_full_window_start_ns,12799.9
