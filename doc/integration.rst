@@ -5,7 +5,7 @@ GROMWELL-DECONV is delivered as one hardened block, ``gromwell_deconv``, that ho
 This note gives what the chip needs to place, connect, clock, time, power and test it.
 The port and register behaviour is in the interface document and the internal structure in the specification.
 
-Figures taken from a layout name the run that measured them; all come from the ``make signoff`` run of release 1.0 (release-3), on the layout that ``make`` builds from its commit.
+Figures taken from a layout name the run that measured them, on the layout that ``make`` builds from the release's commit. Release 1.1 laid the top out again (record Release 1.1: the register-port and core-reset repair, laid out and signed off); a figure that still names release-3 is of the release 1.0 top, or of the partition's layout, which did not change, and was not measured again.
 The pin table and the die outline are generated from the layout itself (see `Pin table`_).
 
 Outline
@@ -110,7 +110,7 @@ The macros keep their contents through either reset, so weights stay loaded.
 In ``test_mode`` the reset synchronizers and the core reset's delay line are bypassed and the reset pins act directly.
 
 Clock insertion
-   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (551.1 ps in ``make check-flat``, release-3).
+   The insertion from the ``clk`` pin to any register or macro is at most 645 ps at SS with OCV, the specification's budget (493.1 ps in ``make check-flat``, flat-views-4).
    The chip's tree should balance the block's ``clk`` pin against the mean arrival at the port registers below.
 
 Jitter
@@ -223,12 +223,12 @@ The supply pins in the pin table are the ends of the M8 straps and of a few rail
      - 2.522% VDD, 2.697% VSS
      - ``make check-power``, release-3
 
-Power by load, with the activity behind each figure, is in the record Release 1.0: the whole sign-off run at the restored clock gates (Power by load): for the whole block, standard cells and macros, 379.8 mW at full load, 204.1 mW at half load and 24.7 mW at idle (release-3, estimates).
+Power by load, with the activity behind each figure, is in the tables of the record Release 1.1: the register-port and core-reset repair, laid out and signed off: for the whole block, standard cells and macros, 379.4 mW at full load, 204.5 mW at half load and 25.3 mW at idle (power-runs-4, estimates).
 The drop maps of both levels are drawn with that record, among the documents' images.
 
 The specification limits the static drop at 1.25 times full load to 3% per rail, from the bumps to the cells.
 The analysis holds every feed point at the ideal rail, so all drop ahead of the bumps (package, bumps and their vias to M9) is the chip's.
-The block leaves 0.478% (3.3 mV) on VDD and 0.303% (2.1 mV) on VSS of that limit for the chip's share at 1.25 times full load (release-3).
+The block leaves 0.699% (4.9 mV) on VDD and 0.303% (2.1 mV) on VSS of that limit for the chip's share at 1.25 times full load (power-runs-4).
 These figures are estimates, since the macro's Liberty view is typical only and the analysis gives every macro one power figure, so the 0.1 mW of a disabled macro is not modelled.
 
 Test
@@ -239,21 +239,18 @@ Every register but the synchronizer stages is a scan flop (``SDFHx1``, with an i
 Eight chains run from ``scan_in[k]`` through chain ``k`` of partitions P0, P1, P2 and P3 in turn, then through the top's own flops of chain ``k``, to ``scan_out[k]``.
 The top segment of chain 7 holds the register-port flops on ``csr_clk``, which hand over to core flops through a lockup latch on ``csr_clk``, and it ends on a core flop.
 
-.. list-table:: Chain lengths (``make check-scan-top``, release-3)
+.. list-table:: Chain lengths (``make check-scan-top``, own-checks-8)
    :header-rows: 1
 
    * - Chains
      - Flops
      - From ``scan_in`` to ``scan_out``
-   * - 0, 2, 5
-     - 5,872
+   * - 0 to 6
+     - 5,874
      - not inverting
-   * - 1, 3, 4, 6
-     - 5,873
-     - inverting
    * - 7
-     - 5,876 and one lockup latch
-     - not inverting
+     - 5,877 and one lockup latch
+     - inverting
 
 A chain of odd length inverts.
 The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges later, for a chain of L flops.
@@ -261,10 +258,10 @@ The value on ``scan_in[k]`` at a rising edge reaches ``scan_out[k]`` L - 1 edges
 Shift procedure
    1. With both clocks stopped, hold ``rst_n`` and ``csr_rst_n`` high and set ``test_mode`` and ``scan_en`` to 1.
    2. Drive ``clk`` and ``csr_clk`` from one tester clock of at most 100 MHz, in phase.
-   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.76 us at 100 MHz for 5,876 flops, release-3).
+   3. Apply ``scan_in`` and strobe ``scan_out`` within the shift budgets above, for as many cycles as the longest chain has flops (58.77 us at 100 MHz for 5,877 flops, own-checks-8).
    4. Stop the clocks before ``scan_en`` or ``test_mode`` changes.
 
-The shift has been simulated on the final top netlist through all eight chains (8 of 8, release-3).
+The shift has been simulated on the final top netlist through all eight chains (8 of 8, own-checks-8).
 No test patterns are delivered with the block, and no capture mode is timed.
 In particular, the reset pins' direct path in ``test_mode`` is timed in neither mode, so both resets must stay high during shift and capture.
 
