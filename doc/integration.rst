@@ -168,9 +168,9 @@ Budgets count from the mean clock arrival at the block's port registers of the p
 An input may take up to the maximum after that edge to reach its pin and must not change before it.
 An output budget is what the chip takes from the pin to its capturing register, setup included, and a minimum of 0 means the chip's path needs no delay for hold.
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
-The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (26.3 ps and 6.6 ps at SS, release-3).
+The port registers lie within 5% of the period of their mean arrival, the sign-off limit of 35.5 ps for ``clk`` and 200 ps for ``csr_clk`` (14.4 ps and 3.5 ps at SS, top-signoff-12).
 
-.. list-table:: Mean clock arrival at the port registers (release-3)
+.. list-table:: Mean clock arrival at the port registers (top-signoff-12)
    :header-rows: 1
 
    * - Clock
@@ -178,13 +178,13 @@ The port registers lie within 5% of the period of their mean arrival, the sign-o
      - TT
      - FF
    * - ``clk``
-     - 482.9 ps
-     - 358.6 ps
-     - 288.3 ps
+     - 432.4 ps
+     - 320.3 ps
+     - 257.3 ps
    * - ``csr_clk``
-     - 262.7 ps
-     - 199.1 ps
-     - 162.5 ps
+     - 305.7 ps
+     - 232.0 ps
+     - 189.5 ps
 
 Power
 -----

@@ -164,3 +164,11 @@ top-trial-r3,2026-12-24,top,signoff,4.8,,8.5,,,,,"signoff --only slack,electrica
 phase-signoff-10,2026-12-24,phase,signoff,16.6,,8.3,,0,61582,24870,"whole partition run at -j 6 on the unchanged partition layout with the new bench: SIGNOFF FAIL on record only (bench windows 764 ns earlier, since transfers take 6 csr_clk cycles; new figure bench_csr_transfer_cycles_max)"
 top-signoff-10,2026-12-24,top,signoff,,,,,,,,"whole top run --record on top-repair-7, stopped after 17 minutes: placement FAIL, 22 buffers of the repairs inside the chain-tail regions"
 top-repair-8,2026-12-24,top,8_eco,10.2,,8.7,,0,,,"chain-tail regions dropped at the ECO's start; same figures as top-repair-7"
+phase-signoff-11,2026-12-24,phase,signoff,16.6,,8.3,,0,61582,24870,"whole partition run --record at -j 5: SIGNOFF PASS 28 passed (record written, not compared); renewed the partition's rows of runs/signoff.csv"
+top-signoff-11,2026-12-24,top,signoff,4.8,,8.5,,0,42126,245338,"whole top run --record at -j 8 on top-repair-8 (17:04 to 18:03): 27 passed, open mutants 24 of 30 (survivors 1 12 16 20 23 24, as on the release RTL), failed levels: the partition's newest run was a power run, so its power was not counted (top 140.0 mW alone); rows not kept"
+phase-signoff-12,2026-12-24,phase,signoff,16.6,,8.3,,0,61582,24870,"whole partition run at -j 6 (18:08 to 18:36) after its power runs: SIGNOFF PASS 29 passed, record 22 of 22 on the renewed rows"
+ci-dry-run-14,2026-12-24,both,ci,,,,,0,,,"clean clone of 032b9dd with an empty home: .ci/run exit 0 in 26 minutes (18:16 to 18:42) beside phase-signoff-12 and, from 18:39, top-signoff-12 and the top's power runs; 145 passed; flow checks 12 of 12 at both levels; same partition and top DEF files (b167c41d and 20452141)"
+top-signoff-12,2026-12-24,top,signoff,4.8,,8.5,,0,42126,245338,"whole top run --record at -j 8 on top-repair-8 after phase-signoff-12 (18:39 to 19:39): SIGNOFF OPEN 28 passed open mutants 24 of 30 (survivors 1 12 16 20 23 24); levels pass; renewed the top's rows (record not compared); port skew 14.4 ps; clock slew 57.9 ps; ir 1.401% VDD at clkbuf_0__017074_ and 1.571% VSS at 556.1 mW; drc on 501 of 2501 windows 0"
+power-runs-4,2026-12-24,both,checks,,,,,,,,"six power runs by load (partition at 6 cores beside top-signoff-11, top at 5 cores beside top-signoff-12): whole block 379.44 / 204.53 / 25.33 mW (estimate); cells idle 6.9% and half 54.2% of full; drop at 1.25 x 2.301% VDD and 2.697% VSS; clock gating 95.98%; SLVT 19.75%; idle macros 0 of 76; both levels' half-load windows the same"
+own-checks-8,2026-12-24,both,checks,,,,,,,,"equiv-phase equiv-top-routed equiv-top EQUIVALENT; xreset 4 of 4 and 2 of 2 outputs on RTL and final netlists; scan 8 of 8 at both levels (top 5874 to 5877 flops, 58.77 us); BIST 76 of 76 and 7 of 7 rounds at both levels; mutant stand-in pass"
+flat-views-4,2026-12-24,both,checks,4.8,,8.7,,0,,,"check-flat views check-views test on the final layouts: flat 14 of 14 and 7 of 7 (insertion 493.1 ps, skew 105.2 ps, input ports +8.3 ps); flow checks 12 of 12 at both levels; views: pins match at both levels, partition arcs within 0.55 ps, top FAIL csr_rst_n to csr_ack 2.11 ps against 2.07 allowed"
