@@ -457,32 +457,40 @@ module gromwell_tb;
   bit csr_back_to_back = 1'b0;
   realtime csr_free_time = -1.0;
 
-  task automatic csr_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                              output logic [31:0] rdata, input bit at_once = 1'b0);
-    int waited;
-    if (at_once) away_from_csr_edge();
-    else if (csr_back_to_back && $realtime == csr_free_time) #0.1;
-    else @(negedge csr_clk);
+  // request phase and release phase of a transfer, each waiting at most CSR_TIMEOUT cycles
+  task automatic raise_csr_request(input bit write, input logic [11:0] addr, input logic [31:0] data);
     csr_write = write;
     csr_addr = addr;
     csr_wdata = data;
     csr_req = 1'b1;
+  endtask
+
+  task automatic wait_csr_ack(input logic level, input bit first_edge, input string what);
+    int waited;
     waited = 0;
-    do begin
+    if (first_edge) begin
       @(posedge csr_clk);
       waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("register transfer to 0x%03h not acknowledged", addr));
-    end while (csr_ack !== 1'b1);
+    end
+    while (csr_ack !== level) begin
+      if (waited >= CSR_TIMEOUT) fail(what);
+      @(posedge csr_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic csr_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata, input bit at_once = 1'b0);
+    if (at_once) away_from_csr_edge();
+    else if (csr_back_to_back && $realtime == csr_free_time) #0.1;
+    else @(negedge csr_clk);
+    raise_csr_request(write, addr, data);
+    wait_csr_ack(1'b1, 1'b1, $sformatf("register transfer to 0x%03h not acknowledged", addr));
     rdata = csr_rdata;
     if (csr_back_to_back) #0.1;
     else @(negedge csr_clk);
     csr_req = 1'b0;
-    waited = 0;
-    do begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
-    end while (csr_ack !== 1'b0);
+    wait_csr_ack(1'b0, 1'b1, $sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
     csr_free_time = $realtime;
   endtask
 
@@ -800,18 +808,9 @@ module gromwell_tb;
   // csr_clk cycle lead_cycles before the one in which csr_req falls, offset cycles from its middle
   task automatic held_write_reset(input logic [11:0] addr, input logic [31:0] data, input int hold_cycles,
                                   input int lead_cycles, input real offset, input int pulse);
-    int waited;
     @(negedge csr_clk);
-    csr_write = 1'b1;
-    csr_addr = addr;
-    csr_wdata = data;
-    csr_req = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("register transfer to 0x%03h not acknowledged", addr));
-    end while (csr_ack !== 1'b1);
+    raise_csr_request(1'b1, addr, data);
+    wait_csr_ack(1'b1, 1'b1, $sformatf("register transfer to 0x%03h not acknowledged", addr));
 
     fork
       begin
@@ -825,12 +824,7 @@ module gromwell_tb;
       end
     join
 
-    waited = 0;
-    do begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
-    end while (csr_ack !== 1'b0);
+    wait_csr_ack(1'b0, 1'b1, $sformatf("csr_ack of the transfer to 0x%03h stuck high", addr));
     csr_free_time = $realtime;
   endtask
 
@@ -1281,11 +1275,7 @@ module gromwell_tb;
   // asks again in the first cycle after
   task automatic read_across_csr_reset(input logic [11:0] addr, input real delay, input bit hold,
                                        output logic [31:0] rdata, output bit reset_done);
-    int waited;
-    csr_write = 1'b0;
-    csr_addr = addr;
-    csr_wdata = '0;
-    csr_req = 1'b1;
+    raise_csr_request(1'b0, addr, '0);
     #(delay);
     reset_done = csr_ack !== 1'b1;
     if (reset_done) begin
@@ -1299,21 +1289,11 @@ module gromwell_tb;
       end
     end
 
-    waited = 0;
-    while (csr_ack !== 1'b1) begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("read of 0x%03h across a register-port reset not acknowledged", addr));
-    end
+    wait_csr_ack(1'b1, 1'b0, $sformatf("read of 0x%03h across a register-port reset not acknowledged", addr));
     rdata = csr_rdata;
     @(negedge csr_clk);
     csr_req = 1'b0;
-    waited = 0;
-    do begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > CSR_TIMEOUT) fail($sformatf("csr_ack of the read of 0x%03h stuck high", addr));
-    end while (csr_ack !== 1'b0);
+    wait_csr_ack(1'b0, 1'b1, $sformatf("csr_ack of the read of 0x%03h stuck high", addr));
     csr_free_time = $realtime;
   endtask
 
