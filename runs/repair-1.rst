@@ -70,6 +70,26 @@ Its rows were not kept, and the top's whole run was made again after phase-signo
    SIGNOFF PASS deconv_phase: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF OPEN gromwell_deconv (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
+Top, ``signoff run signoff/gromwell_deconv.toml --record`` (top-signoff-12), shortened (the bracketed pending reason is left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  slack        39 of 39 items passed, 574 s
+   PASS  clocks       16 of 16 items passed, 1101 s
+   PASS  gatesim      24 of 24 items passed, 1501 s
+   PASS  ir           2 of 2 items passed, 1527 s
+           pass 1.401 % (at most 1.8), 9.81 mV at clkbuf_0__017074_ (447.444, 95.31)
+           pass 1.5711 % (at most 1.8), 11 mV at u_phase3 (541.826, 91.081)
+   OPEN  mutants      1 of 2 items passed, 2097 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3545 s
+           note: the deck ran on 501 of the die's 2501 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
 The top is open only on ``gromwell_deconv:mutants:all``, the pending row whose reason starts with 'tool:'; the draw gave the same six survivors (1, 12, 16, 20, 23 and 24) as on the release RTL, with only their line numbers moved, and the own stand-in check passes.
 The release bars were not run on this layout.
 
@@ -120,4 +140,5 @@ Not checked
 
 - The release bars (``signoff run --release``) were not run on this layout; the open mutants item fails them as in release 1.0.
 - No single ``make signoff`` from an empty build folder ran at this commit; the CI dry run (ci-dry-run-14) rebuilt the same DEF files from a clean clone.
+- The sign-off runs used the bench before ``8a33d97``, which folds its register-request loops into two tasks; only the bench's own runs (Verilator and the simulator) and sign-off's ``design``, ``bench`` and ``coverage`` groups were run after it (bench-refactor-1), with the same figures.
 - A power-on reset shorter than the 16 ``clk`` cycles that the interface now asks for is not covered.

@@ -16,7 +16,7 @@ It repairs four faults of release 1.0 in the register-port crossing and the core
 The partition's RTL and layout did not change, and the top was laid out again from synthesis.
 The figures below come from the runs of that record at that commit: the partition's whole sign-off run (phase-signoff-12), the top's whole sign-off run after it, which also renewed the top's record (top-signoff-12), the six power runs by load (power-runs-4), the own checks (own-checks-8) and flat timing and views on the final layouts (flat-views-4).
 They ran piecewise in the working checkout, not as one `make signoff` from an empty build folder; a CI dry run of `032b9dd` from a clean clone with an empty home folder rebuilt the same partition and top DEF files (ci-dry-run-14).
-Later commits change records, pictures and documents only.
+Later commits change records, pictures and documents, and `8a33d97` folds five copies of the bench's register-request loop into two tasks; every bench run gives the same figures and verdicts after it, and the two runs that catch the repaired faults still fail on the release RTL (bench-refactor-1).
 
 - The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (phase-signoff-12).
 - The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 28 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on the single row of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output (top-signoff-12). The run renewed the top's record and so compared none.
