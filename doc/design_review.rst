@@ -52,7 +52,7 @@ Rows R1 to R9 come from the first review and S1 to S6 from the second. A third r
    * - R8
      - At C = 4 and K = 4 the output drain and the line-buffer port set the rate, not the passes.
      - low
-     - Passes run back to back only when C is at least 8 and ``G C`` at least 9, since below that the 512-beat drain of the previous band sets the rate; results stay correct.
+     - Below the back-to-back condition of the interface (Operation, Throughput), the 512-beat drain of the previous band sets the rate; results stay correct.
      - bench run ``test=odd`` (C = 4, K = 4)
    * - R9
      - The kit's simulation model of the macro ORs each write into the old word, which hides wrong results and fails March elements.

@@ -221,9 +221,9 @@ Stripes of a wider frame
    The remaining beats equal those of one wide stripe.
 
 Throughput
-   Each pass of C cycles retires a 4x4 output tile in four output channels, so a tile position takes ``G * C`` cycles.
+   Each pass of C cycles retires a 4x4 output tile in four output channels, and pass starts are at least four cycles apart, so a tile position takes ``G * max(C, 4)`` cycles.
    With input always valid and output always ready, passes run back to back when ``G * max(C, 4)`` is at least 9.
-   Below that, a band takes ``533 + G * C`` cycles, and results stay correct.
+   Below that, bands take 512 and ``533 + (G - 1) * max(C, 4) + C`` cycles in turn, and results stay correct.
    At C = 32 and K = 16 the figure ``pass_cycles_per_channel`` is at most 1.0.
 
 Register port
