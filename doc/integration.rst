@@ -332,8 +332,8 @@ The bias and the requantization shift are in ordinary accumulator units, and the
 Known limits
 ------------
 
-A limit that a sign-off check reports has a row in the sign-off pending list (``signoff/pending``), named here by its key.
-The first row is the only one that the whole sign-off run of release 1.0 leaves open (release-3).
+A limit that a sign-off check or one of the project's own checks reports has a row in the sign-off pending list (``signoff/pending``), named here by its key.
+The first row is the only one that the top's whole sign-off run of release 1.1 leaves open (top-signoff-12), and the second is the only own check that fails on its layout (flat-views-4).
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,9 @@ The first row is the only one that the whole sign-off run of release 1.0 leaves 
    * - Sign-off's mutation check of the top catches 24 of 30 mutants against 26: its prover cannot model the RTL's arrays, one survivor is not carried into its mutated netlist, and one shows at no port from the all-ones start that the check gives every mutant.
      - None in function. The design review gives the reason for each survivor (Design review, Mutation survivors), and the own stand-in check catches the survivor that the mutated netlist does not carry.
      - ``gromwell_deconv:mutants:all``
+   * - The top's SS Liberty gives the arc from ``csr_rst_n`` to ``csr_ack`` 2.11 ps above the routed design at the constraints' 10 fF load, where the view check allows 2.07 ps. Its late arcs of this path read 2.25 to 2.30 ps (fall) and 1.36 to 1.41 ps (rise) high at every table point, and its early arcs match.
+     - The error is pessimistic, so a parent that times through the arc loses at most 2.3 ps and passes no path that fails. The arc runs through the ``test_mode`` bypass of the register-port reset's synchronizer, so in function ``csr_ack`` follows ``csr_rst_n`` only through registers.
+     - ``gromwell_deconv.check-views``
    * - Power and IR drop rest on the macro's typical-only Liberty view, and a disabled macro is counted at the same power as an enabled one.
      - The drop figures and the share left to the chip are estimates.
      - none, since no check reports it

@@ -17,9 +17,10 @@ The partition's RTL and layout did not change, and the top was laid out again fr
 The figures below come from the runs of that record at that commit: the partition's whole sign-off run (phase-signoff-12), the top's whole sign-off run after it, which also renewed the top's record (top-signoff-12), the six power runs by load (power-runs-4), the own checks (own-checks-8) and flat timing and views on the final layouts (flat-views-4).
 They ran piecewise in the working checkout, not as one `make signoff` from an empty build folder; a CI dry run of `032b9dd` from a clean clone with an empty home folder rebuilt the same partition and top DEF files (ci-dry-run-14).
 Later commits change records, pictures and documents, and `8a33d97` folds five copies of the bench's register-request loop into two tasks; every bench run gives the same figures and verdicts after it, and the two runs that catch the repaired faults still fail on the release RTL (bench-refactor-1).
+The probe of the top's Liberty arc from `csr_rst_n` to `csr_ack` ran on the same layout and views (view-arc-1, record [The top's Liberty arc from csr_rst_n to csr_ack](runs/view-arc-1.rst)).
 
 - The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (phase-signoff-12).
-- The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 28 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on the single row of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output (top-signoff-12). The run renewed the top's record and so compared none.
+- The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 28 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on its row `gromwell_deconv:mutants:all` of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output (top-signoff-12). The run renewed the top's record and so compared none.
 - Every own check passes but one: equivalence of the final netlists to the RTL, scan shift, four-state reset, memory BIST on the final netlists, clock gating (95.98% of the whole block's flops), flat timing across the hierarchy, power ratios, IR at 1.25 times full load, SLVT share and idle macros pass. The check of the top's hand-off Liberty fails on one of 2,467 arcs (below).
 
 The design is built by `make` from that commit; `make views` writes the hand-off views.
@@ -61,7 +62,7 @@ Figures that rest on the SRAM macro's typical-only Liberty view (power, IR drop,
 | scan shift through every chain | all eight | 8 of 8; chains of 5,874 to 5,877 flops, 58.77 us at 100 MHz | `make check-scan-top` (own-checks-8) |
 | memory BIST on the final netlists | all 76 macros | 76 of 76 pass; with faulty macro models 7 of 7 rounds flag exactly the faulty macros, at both levels | `make check-bist-phase check-bist-top` (own-checks-8) |
 | equivalence of the final netlists to the RTL | proved | partition, top routed and top final EQUIVALENT with `scan_en` at 0 | `make equiv-phase equiv-top-routed equiv-top` (own-checks-8) |
-| hand-off views | LEF pins and Liberty arcs match the layout | LEF pins match at both levels (404 and 620); partition arcs within 0.55 ps; top FAIL on 1 of 2,467 arcs, `csr_rst_n` to `csr_ack` 2.11 ps pessimistic against 2.07 allowed | `make views check-views` (flat-views-4) |
+| hand-off views | LEF pins and Liberty arcs match the layout | LEF pins match at both levels (404 and 620); partition arcs within 0.55 ps; top FAIL on 1 of 2,467 arcs, `csr_rst_n` to `csr_ack` 2.11 ps pessimistic against 2.07 allowed, listed in the pending list | `make views check-views` (flat-views-4) |
 
 ## Closed and open
 
@@ -83,7 +84,7 @@ Closed:
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The top's mutation draw catches 24 of 30 against 26 (top-signoff-12, the same six survivors as every earlier draw, none of them in the repaired logic). The sign-off's prover cannot model the RTL's arrays and tries no survivor, one survivor is not carried into its mutated netlist (the own stand-in check catches it), and one shows at no port from the all-ones start that the check gives every mutant. The pending row quotes the sign-off's lines for each. As an open item it fails the release bars, which were not run on this layout.
-- The check of the top's hand-off Liberty fails on one arc: `csr_rst_n` to `csr_ack`, the register-port reset's path through its synchronizer's clear to the gated acknowledge, reads 1,405.09 ps in the Liberty and 1,402.98 ps in the routed design, 2.11 ps against the 2.07 ps that the check allows. The Liberty is the pessimistic side; the cause was not analysed.
+- The check of the top's hand-off Liberty fails on one arc, listed in the pending list as `gromwell_deconv.check-views`: `csr_rst_n` to `csr_ack`, through the `test_mode` bypass of the register-port reset's synchronizer, reads 1,405.09 ps in the Liberty and 1,402.98 ps in the routed design, 2.11 ps against the 2.07 ps that the check allows (flat-views-4). At every table point the Liberty's late arcs of this path read 2.25 to 2.30 ps (fall) and 1.36 to 1.41 ps (rise) high, with or without the derates and path exceptions, and its early arcs match (view-arc-1); the cause inside the timing-model writer was not found. The error is pessimistic (Integration notes, Known limits).
 - The power-on reset must now hold `rst_n` low for 16 `clk` cycles, so that the core reset's delay line is cleared (Interface, Resets); a shorter first pulse is not covered.
 - The split of the skew budget (34 ps inside a partition, 15 ps between partition pins, 15 ps for top registers, nominal) is not judged by a check of its own; the flat check judges the total across the hierarchy.
 - Small margins: top setup +4.8 ps at SS, the flat check's input ports +8.3 ps, top clock-pin slew 57.9 ps of 60 ps, and the partition's drop 0.586% against its 0.6% share (0.014 points).
