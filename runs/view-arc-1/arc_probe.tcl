@@ -39,3 +39,11 @@ foreach slew {0 40 80 160 319.666} {
     }
 }
 close $out
+
+# start points of the gates on the path
+set out [open $::env(PROBE_OUT)/${name}_gates.txt w]
+foreach pin {_044772_/A1 _044772_/B1 _044772_/A2 _044772_/C1 _044772_/B2 _044772_/C2 _044774_/A _044774_/B} {
+    set starts [get_fanin -flat -to [get_pins $pin] -startpoints_only -trace_arcs all]
+    puts $out "$pin [get_property [get_lib_cells -of_objects [get_cells [lindex [split $pin /] 0]]] name] [lsort [lmap start $starts {get_full_name $start}]]"
+}
+close $out

@@ -9,3 +9,5 @@ view-arc-probe:
 		PROBE_SDC=$(VIEWS_WORK)/top/views.sdc PROBE_OUT=$(PROBE_OUT))
 	$(call top_stage,runs/view-arc-1/arc_probe.tcl,view_arc_reference,slow,\
 		PROBE_SDC=$(VIEWS_WORK)/top/reference_delays_SS.sdc PROBE_OUT=$(PROBE_OUT))
+	$(PYTHON) runs/view-arc-1/compare.py $(PROBE_OUT)/views_routed.txt $(PROBE_OUT)/*.lib \
+		| tee $(PROBE_OUT)/offsets.txt
