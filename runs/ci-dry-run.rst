@@ -64,3 +64,17 @@ The top's detailed routing had no pass limit and was at its ninth pass with abou
 The top's worst placed paths end at the top BIST engine's fail flags (-172.7 ps), which compare the raw read data of 28 macros in both hubs against one expected word, then at the register file's BIST fail map and the register-port read hold (about -50 ps).
 Registering each macro's mismatch before the fail flag, and the register file's write decode in the core domain, are the RTL changes that these paths call for; neither is made yet.
 Not run here: the whole sign-off of either level, equivalence and scan shift of the top's final netlist, and the power runs.
+
+Later dry runs
+--------------
+
+The dry run of ``369875c`` (ci-dry-run-15), after the documents and pending list of the Liberty arc miss, ran alone and ended with exit 0 after 28 minutes.
+It passed 145 model and own-check tests, design, bench and coverage at both levels, the early sign-off and the flow checks (12 of 12) at both levels, with the top's mutants open on their pending row, and rebuilt the partition and top DEF files with the sums ``b167c41d…`` and ``20452141…`` of release 1.1.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 219 s
+   setup_slack          pass  worst 8.1 ps
+   hold_slack           pass  worst 8.7 ps
+   12 passed, 0 failed
+   real	27m39.586s

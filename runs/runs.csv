@@ -174,4 +174,5 @@ own-checks-8,2026-12-24,both,checks,,,,,,,,"equiv-phase equiv-top-routed equiv-t
 flat-views-4,2026-12-24,both,checks,4.8,,8.7,,0,,,"check-flat views check-views test on the final layouts: flat 14 of 14 and 7 of 7 (insertion 493.1 ps, skew 105.2 ps, input ports +8.3 ps); flow checks 12 of 12 at both levels; views: pins match at both levels, partition arcs within 0.55 ps, top FAIL csr_rst_n to csr_ack 2.11 ps against 2.07 allowed"
 bench-refactor-1,2026-12-24,top,signoff,,,,,,,,"signoff --only design,bench,coverage at 8a33d97 on the refactored bench: 3 passed; bench figures equal to top-signoff-12 (windows 12036 to 23653 ns, busy fraction 0.503, csr_transfer_cycles_max 11); run_bench.sh 12 of 12 on the repair and 10 of 12 on the release RTL (reset_core and slow_core fail); test=reset_csr passes in the four-state simulator"
 view-arc-1,2026-12-24,top,views,,,,,,,,"make -f Makefile -f runs/view-arc-1/probe.mk view-arc-probe on the release 1.1 top (DEF 20452141...): Liberty arc csr_rst_n to csr_ack late fall +2.25 to +2.30 ps and late rise +1.36 to +1.41 ps above the routed timing at every table point, early within 0.01 ps; the same tables without derates or path exceptions; cause in the model writer not found; listed as gromwell_deconv.check-views"
-ci-dry-run-15,2026-12-24,both,ci,,,,,0,,,"clean clone of 369875c with an empty home: .ci/run exit 0 in 28 minutes; model tests, bench 12 of 12 on RTL and netlist, top mutants open on its pending row as before; flow checks pass at both levels; same partition and top DEF files (b167c41d... and 20452141...)"
+ci-dry-run-15,2026-12-24,both,ci,,,,,0,,,"clean clone of 369875c with an empty home: .ci/run exit 0 in 28 minutes; 145 model tests pass; sign-off design, bench and coverage pass at both levels, top mutants open on its pending row as before; early sign-off passes at both levels; flow checks 12 of 12 at both levels; same partition and top DEF files (b167c41d... and 20452141...)"
+band-time-1,2026-12-24,top,rtl,,,,,,,,"runs/band-time-1/run.sh on the release 1.1 RTL (8c54311), 709 ps, in_valid and out_ready always high, H = 8: below G max(C, 4) = 9 bands alternate 512 and 533 + (G - 1) max(C, 4) + C cycles for nine configurations; C/K 4/12 and 8/12 back to back (768, 1536); every output beat checked"

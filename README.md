@@ -18,6 +18,7 @@ The figures below come from the runs of that record at that commit: the partitio
 They ran piecewise in the working checkout, not as one `make signoff` from an empty build folder; a CI dry run of `032b9dd` from a clean clone with an empty home folder rebuilt the same partition and top DEF files (ci-dry-run-14).
 Later commits change records, pictures and documents, and `8a33d97` folds five copies of the bench's register-request loop into two tasks; every bench run gives the same figures and verdicts after it, and the two runs that catch the repaired faults still fail on the release RTL (bench-refactor-1).
 The probe of the top's Liberty arc from `csr_rst_n` to `csr_ack` ran on the same layout and views (view-arc-1, record [The top's Liberty arc from csr_rst_n to csr_ack](runs/view-arc-1.rst)).
+The band intervals behind the interface's throughput figures ran on the release RTL (band-time-1, record [Band time below the back-to-back condition](runs/band-time-1.rst)).
 
 - The partition `deconv_phase` is **signed off**: SIGNOFF PASS, 29 checks passed (phase-signoff-12).
 - The top `gromwell_deconv` is **not signed off**: SIGNOFF OPEN, 28 checks passed and one open, `mutants` (24 of 30 mutants caught against 26), on its row `gromwell_deconv:mutants:all` of the [pending list](signoff/pending), whose reason starts with 'tool:' and quotes the sign-off's own output (top-signoff-12). The run renewed the top's record and so compared none.
@@ -80,7 +81,7 @@ Closed:
 - Power at full, half and idle load of both levels and the whole block, the drop at 1.25 times full load summed across the hierarchy, and drop maps of both levels (`make power-tables ir-maps check-power`); both levels' half-load runs counted the same window in power-runs-4.
 - Scan shift through all eight chains and memory BIST of all 76 macros on the final netlists.
 - The pin table generated from the final DEF (`make pin-table`), and the partition's hand-off views.
-- CI: a dry run of `.ci/run` on a clean clone of `032b9dd` with an empty home folder ended with exit 0 in 26 minutes beside the sign-off runs, and rebuilt the same partition and top DEF files (ci-dry-run-14).
+- CI: dry runs of `.ci/run` on clean clones with an empty home folder ended with exit 0, on `032b9dd` in 26 minutes beside the sign-off runs (ci-dry-run-14) and on `369875c` in 28 minutes (ci-dry-run-15), and both rebuilt the same partition and top DEF files.
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The top's mutation draw catches 24 of 30 against 26 (top-signoff-12, the same six survivors as every earlier draw, none of them in the repaired logic). The sign-off's prover cannot model the RTL's arrays and tries no survivor, one survivor is not carried into its mutated netlist (the own stand-in check catches it), and one shows at no port from the all-ones start that the check gives every mutant. The pending row quotes the sign-off's lines for each. As an open item it fails the release bars, which were not run on this layout.
