@@ -223,7 +223,7 @@ Stripes of a wider frame
 Throughput
    Each pass of C cycles retires a 4x4 output tile in four output channels, and pass starts are at least four cycles apart, so a tile position takes ``G * max(C, 4)`` cycles.
    With input always valid and output always ready, passes run back to back when ``G * max(C, 4)`` is at least 9.
-   Below that, bands take 512 and ``533 + (G - 1) * max(C, 4) + C`` cycles in turn, and results stay correct.
+   Below that, bands take 512 and ``533 + (G - 1) * max(C, 4) + C`` cycles in turn, except that the last band of a run may take fewer, and results stay correct.
    At C = 32 and K = 16 the figure ``pass_cycles_per_channel`` is at most 1.0.
 
 Register port

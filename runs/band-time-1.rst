@@ -21,7 +21,7 @@ Every run also checked all 2,048 output beats against the model.
    4 12 3 12 768 768 768 545 1168 input and 2048 output
    8 12 3 24 1536 1536 1536 557 1312 input and 2048 output
 
-Below the condition the bands alternate between 512 cycles and ``533 + (G - 1) * max(C, 4) + C`` (the formula column), which the old figure missed by up to three cycles for C below 4 with G = 2, since pass starts are at least four cycles apart.
+Measured from the first beat of one band to the first beat of the next, so that the last band's own time is not among these figures, the bands below the condition alternate between 512 cycles and ``533 + (G - 1) * max(C, 4) + C`` (the formula column), which the old figure missed by up to three cycles for C below 4 with G = 2, since pass starts are at least four cycles apart.
 At C = 4 and K = 12 the passes run back to back (768 = 64 x 12 cycles a band), although the design review's row R8 said that needs C of at least 8; the formula column does not apply to the last two rows.
 The interface's Throughput paragraph and row R8 were corrected to match.
 The runs used the bench's own band report and added no test to the bench.
