@@ -78,3 +78,13 @@ It passed 145 model and own-check tests, design, bench and coverage at both leve
    hold_slack           pass  worst 8.7 ps
    12 passed, 0 failed
    real	27m39.586s
+
+The dry run of ``5c2e802`` (ci-dry-run-16), after the interface's sentence on the last band of a run, ran alone and ended with exit 0 after 24 minutes, with the same results as ci-dry-run-15 and the same partition and top DEF files.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 226 s
+   setup_slack          pass  worst 8.1 ps
+   hold_slack           pass  worst 8.7 ps
+   12 passed, 0 failed
+   real	24m7.254s

@@ -176,3 +176,4 @@ bench-refactor-1,2026-12-24,top,signoff,,,,,,,,"signoff --only design,bench,cove
 view-arc-1,2026-12-24,top,views,,,,,,,,"make -f Makefile -f runs/view-arc-1/probe.mk view-arc-probe on the release 1.1 top (DEF 20452141...): Liberty arc csr_rst_n to csr_ack late fall +2.25 to +2.30 ps and late rise +1.36 to +1.41 ps above the routed timing at every table point, early within 0.01 ps; the same tables without derates or path exceptions; cause in the model writer not found; listed as gromwell_deconv.check-views"
 ci-dry-run-15,2026-12-24,both,ci,,,,,0,,,"clean clone of 369875c with an empty home: .ci/run exit 0 in 28 minutes; 145 model tests pass; sign-off design, bench and coverage pass at both levels, top mutants open on its pending row as before; early sign-off passes at both levels; flow checks 12 of 12 at both levels; same partition and top DEF files (b167c41d... and 20452141...)"
 band-time-1,2026-12-24,top,rtl,,,,,,,,"runs/band-time-1/run.sh on the release 1.1 RTL (8c54311), 709 ps, in_valid and out_ready always high, H = 8: below G max(C, 4) = 9 bands alternate 512 and 533 + (G - 1) max(C, 4) + C cycles for nine configurations; C/K 4/12 and 8/12 back to back (768, 1536); every output beat checked"
+ci-dry-run-16,2026-12-24,both,ci,,,,,0,,,"clean clone of 5c2e802 with an empty home: .ci/run exit 0 in 24 minutes; 145 model tests pass; sign-off design, bench and coverage pass at both levels, top mutants open on its pending row as before; early sign-off passes at both levels; flow checks 12 of 12 at both levels; same partition and top DEF files (b167c41d... and 20452141...)"

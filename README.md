@@ -81,7 +81,7 @@ Closed:
 - Power at full, half and idle load of both levels and the whole block, the drop at 1.25 times full load summed across the hierarchy, and drop maps of both levels (`make power-tables ir-maps check-power`); both levels' half-load runs counted the same window in power-runs-4.
 - Scan shift through all eight chains and memory BIST of all 76 macros on the final netlists.
 - The pin table generated from the final DEF (`make pin-table`), and the partition's hand-off views.
-- CI: dry runs of `.ci/run` on clean clones with an empty home folder ended with exit 0, on `032b9dd` in 26 minutes beside the sign-off runs (ci-dry-run-14) and on `369875c` in 28 minutes (ci-dry-run-15), and both rebuilt the same partition and top DEF files.
+- CI: dry runs of `.ci/run` on clean clones with an empty home folder ended with exit 0, on `032b9dd` in 26 minutes beside the sign-off runs (ci-dry-run-14) on `369875c` in 28 minutes (ci-dry-run-15) and on `5c2e802` in 24 minutes (ci-dry-run-16), and all three rebuilt the same partition and top DEF files.
 
 Open, each listed in the [pending list](signoff/pending) where a check reports it:
 - The top's mutation draw catches 24 of 30 against 26 (top-signoff-12, the same six survivors as every earlier draw, none of them in the repaired logic). The sign-off's prover cannot model the RTL's arrays and tries no survivor, one survivor is not carried into its mutated netlist (the own stand-in check catches it), and one shows at no port from the all-ones start that the check gives every mutant. The pending row quotes the sign-off's lines for each. As an open item it fails the release bars, which were not run on this layout.
